@@ -1,0 +1,468 @@
+Leominster-FCE plan
+===================
+
+Leominster-FCE is the filament current estimator of the plasma control processor.
+Once per control cycle (20 us, 50 kHz) it takes 64 magnetic samples, forms the right-hand side of the regularized normal equations for a fixed grid of 48 filaments, runs six projected Gauss-Seidel sweeps warm-started from the last estimate, and sends 48 currents and five moments to the control-law block.
+It is one flat block, ``fce``, in IHP SG13G2, timed at 137 MHz (7.299 ns) at the slow corner.
+Every result matches the reference model in ``model/`` bit for bit.
+
+This document is the specification.
+The ports, registers and the outcome of every conflict at the ports are in ``interface.rst``.
+The integration notes are in ``integration.rst``, and the review of this plan is in ``design_review.rst``.
+
+Function
+--------
+
+Arithmetic
+~~~~~~~~~~
+
+All arithmetic is two's complement integer.
+We write ``sat16(v)`` for ``v`` limited to -32,768 to 32,767, ``sat32(v)`` for ``v`` limited to -2^31 to 2^31-1, and ``v >>> s`` for an arithmetic shift right (rounding towards minus infinity).
+Products are 16 x 16 signed.
+Every sum is held in 40 bits, and no sum of a legal input reaches 2^39 in magnitude, so no sum wraps.
+
+The shifts come from ``SOLVER_CTRL`` (``interface.rst``), as copied at the start of the frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - field
+     - used by
+   * - ``UPDATE_SHIFT``
+     - ``SOLVER_CTRL[3:0]``
+     - solver update
+   * - ``RHS_SHIFT``
+     - ``SOLVER_CTRL[7:4]``
+     - right-hand side
+   * - ``MOMENT_SHIFT``
+     - ``SOLVER_CTRL[15:12]``
+     - weighted moments
+
+``SOLVER_CTRL[11:8]`` is reserved and reads as zero in this revision.
+
+Samples
+~~~~~~~
+
+Sample ``j`` (0 to 63) is the ``j``-th accepted word of a frame, ``meas(j)``, a signed 16-bit value.
+Its offset ``off(j)`` is read from the parameter bank, and the corrected sample is
+
+.. code-block:: text
+
+   y(j) = sat16(meas(j) - off(j))
+
+Right-hand side
+~~~~~~~~~~~~~~~
+
+For filament ``i`` (0 to 47), with the response coefficient ``H(i, j)`` from the response banks:
+
+.. code-block:: text
+
+   rhs(i) = sat32((sum over j = 0..63 of H(i, j) * y(j)) >>> RHS_SHIFT)
+
+``rhs(i)`` is written to the parameter bank each frame, so the host can read it back.
+
+Solver
+~~~~~~
+
+The solver holds the currents ``x(0..47)``, each 0 to 32,767.
+A frame runs six sweeps, and each sweep updates filaments 0 to 47 in order.
+Update ``i`` sees every earlier update of its sweep and of the frame:
+
+.. code-block:: text
+
+   acc(i)      = rhs(i) - (sum over j = 0..47 of A(i, j) * x(j)) + x(i) * 2^UPDATE_SHIFT
+   proposed(i) = acc(i) >>> UPDATE_SHIFT
+   x(i)        = 0 if proposed(i) < 0, 32767 if proposed(i) > 32767, else proposed(i)
+
+``A(i, j)`` is the normal-matrix coefficient from the normal banks, with each row divided by its diagonal.
+The host loads the diagonal ``A(i, i)`` as 1.0, which is ``2^UPDATE_SHIFT``, so that the sum holds the old ``x(i)`` once and the added term cancels it.
+The hardware does not check the diagonal: the rule above holds for any coefficient.
+Adding ``x(i) * 2^UPDATE_SHIFT`` before the shift gives the same bits as adding ``x(i)`` after it, because the added term has no bits below the shift.
+
+Warm start: the first sweep of a frame starts from the currents that the last completed frame left.
+After a core reset the currents are zero.
+A frame that is discarded (framing error, or taken while disabled) leaves the currents as they were.
+
+Moments
+~~~~~~~
+
+With the final currents and the coordinates ``R(i)``, ``Z(i)``, ``RR(i)`` and ``ZZ(i)`` (signed 16-bit, loaded by the host, ``RR`` and ``ZZ`` being the squares pre-scaled by the host):
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - name
+     - value
+   * - 48
+     - ``M0``
+     - ``sum of x(i)``, unshifted
+   * - 49
+     - ``MR``
+     - ``sat32((sum of R(i) * x(i)) >>> MOMENT_SHIFT)``
+   * - 50
+     - ``MZ``
+     - ``sat32((sum of Z(i) * x(i)) >>> MOMENT_SHIFT)``
+   * - 51
+     - ``MRR``
+     - ``sat32((sum of RR(i) * x(i)) >>> MOMENT_SHIFT)``
+   * - 52
+     - ``MZZ``
+     - ``sat32((sum of ZZ(i) * x(i)) >>> MOMENT_SHIFT)``
+
+Estimate words
+~~~~~~~~~~~~~~
+
+An estimate is 53 words of 32 bits, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - bits
+     - contents
+   * - 0 to 47
+     - ``[15:0]``
+     - current ``x(i)`` of filament ``i`` = word number (bit 15 is always 0)
+   * -
+     - ``[21:16]``
+     - filament number ``i``
+   * -
+     - ``[31:22]``
+     - zero
+   * - 48 to 52
+     - ``[31:0]``
+     - ``M0``, ``MR``, ``MZ``, ``MRR``, ``MZZ``
+
+``est_last`` is high on word 52 alone.
+
+Memories
+--------
+
+Seven single-port SRAM macros hold the coefficients.
+They are loaded by the host through the register port and keep their contents through a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - ``BANK_ADDR`` bank
+     - contents
+   * - ``u_bank_g0..2``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 0 to 2
+     - response coefficients ``H``
+   * - ``u_bank_a0..2``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 3 to 5
+     - normal coefficients ``A``
+   * - ``u_bank_p``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 6
+     - offsets, coordinates, right-hand side
+
+Field ``m`` of a 64-bit word is bits ``[16m+15:16m]``.
+
+- Response bank ``k``, word ``64p + j`` (``p`` = 0 to 3, ``j`` = 0 to 63), field ``m``: ``H(12p + 4k + m, j)``.
+- Normal bank ``k``, word ``4i + c`` (``i`` = 0 to 47, ``c`` = 0 to 3), field ``m``: ``A(i, 12c + 4k + m)``. Words 192 to 255 are not read.
+- Parameter bank, 32-bit words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - ``[15:0]``
+     - ``[31:16]``
+   * - ``w`` = 0 to 31
+     - ``off(2w)``
+     - ``off(2w + 1)``
+   * - ``32 + 2i``
+     - ``R(i)``
+     - ``Z(i)``
+   * - ``33 + 2i``
+     - ``RR(i)``
+     - ``ZZ(i)``
+   * - ``128 + i``
+     - ``rhs(i)[15:0]``
+     - ``rhs(i)[31:16]``
+
+Words 176 to 255 of the parameter bank are never read or written by the block.
+``A_DLY`` is tied high, the BIST inputs are tied off, and every bit of ``A_BM`` is high.
+
+The SRAM read data arrives 5.15 ns after the clock at the slow corner, so every read is captured in a register row at the macro's pin edge and used one cycle later.
+
+Frame and pipeline
+------------------
+
+Only one frame is in flight.
+A frame is exactly 64 words with ``meas_last`` on the 64th.
+The framing rules, and what happens while ``CTRL.enable`` is clear, are in ``interface.rst``.
+A good frame runs these phases, which ``STATUS.phase`` shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - code
+     - work
+   * - idle
+     - 0
+     - waiting for a frame, or discarding one
+   * - intake
+     - 1
+     - samples arrive, offset subtract, right-hand side pass 0 in step with the samples
+   * - rhs
+     - 2
+     - right-hand side passes 1 to 3 from the sample buffer, 64 cycles each, each followed by a 12-cycle drain to the parameter bank
+   * - solve
+     - 3
+     - 6 sweeps of 48 updates, one update every 4 cycles
+   * - output
+     - 4
+     - moments (2 cycles a filament) and the 53 estimate words
+
+In right-hand side pass ``p``, lane ``l`` accumulates filament ``12p + l``.
+The 48 current words leave while the moments are summed, and the five moment words follow.
+The block stays in ``output`` until ``est_last`` has been accepted.
+
+Latency
+~~~~~~~
+
+With ``est_ready`` held high, the last estimate word is accepted at most 1,600 core cycles after the 64th sample (11.7 us of the 20 us control cycle).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step after the last sample, 12 lanes
+     - cycles
+   * - right-hand side passes 1 to 3, pipeline and four drains
+     - 250
+   * - solver and drain
+     - 1,160
+   * - moments and pipeline
+     - 105
+   * - five moment words
+     - 5
+   * - total
+     - about 1,520
+
+At 8 lanes the update period becomes six cycles, there are six passes, and the bound becomes 2,300 cycles.
+The timing of the stream is a fixed function of the input timing: with ``est_ready`` high, every word of a good frame leaves at a fixed number of cycles after that frame's 64th accepted word, whatever the data and settings.
+
+Solver loop
+-----------
+
+Lane ``l`` (0 to 11) holds currents ``l``, ``l + 12``, ``l + 24`` and ``l + 36``.
+In chunk ``c`` of update ``i``, lane ``l`` multiplies ``A(i, 12c + l)`` by ``x(12c + l)``.
+The four chunks of an update are read from the normal banks one a cycle.
+Only ``x(i - 1)`` (modulo 48) can have changed since the last update, so the chunk that holds it is issued last, and its value comes over the bypass from the solver.
+The bypass is taken only when the last stage holds a valid update of the same frame, so the first update of a frame reads ``x(47)`` from the lane.
+
+The recurrence is four register stages, one update every four cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - place
+     - logic
+     - budget at slow
+   * - S1
+     - lane
+     - operand registers, partial products, reduction to carry-save form
+     - 4.0 ns
+   * - S2
+     - lane to slice centre
+     - 4:2 with the lane accumulator, 8:2 over the four lanes of a slice
+     - 4.0 ns
+   * - S3
+     - slice to solver
+     - 8:2 over the three slices, the right-hand side and the old current, 40-bit add
+     - 5.2 ns
+   * - S4
+     - solver to lanes
+     - shift, clamp, broadcast to 60 loads a bit, bypass mux into the lane operand register
+     - 3.4 ns
+
+The old ``x(i)`` has not changed for 47 updates, so it travels from its lane to the solver off the loop and enters S3 already shifted.
+Its zero test is then available at the solver.
+
+The usable time per stage is about 5.7 ns: the 7.299 ns period less 3% uncertainty, 5% derate on data and on the unshared clock branches, about 0.1 ns of skew, 0.46 ns of scan-flop clock-to-output and 0.35 ns of setup.
+S3 is held to 5.2 ns at synthesis, and S4 keeps 1.5 ns of routed slack for a later threshold compare.
+If the placed loop misses, the fallback takes the broadcast off the loop: update ``i`` is summed with the old ``x(i - 1)`` and corrected by ``A(i, i - 1)`` times its change in a multiplier beside the solver.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - register port, cfg side
+     - ``fce_port_cfg``
+     - request capture, handshake to the core, response and error
+   * - register block
+     - ``fce_regs``
+     - control and status registers, bank load and read-back
+   * - intake
+     - ``fce_intake``
+     - offset subtract, saturate, sample buffer (64 x 16), framing check
+   * - bank read path
+     - ``fce_banks``
+     - seven SRAM wrappers, read capture rows, response or normal select
+   * - MAC lane (12)
+     - ``fce_lane``
+     - 16 x 16 multiplier to carry-save form, 40-bit accumulator, four currents
+   * - slice reducer (3)
+     - ``fce_slice_sum``
+     - reduction of four lanes
+   * - solver
+     - ``fce_solver``
+     - final reduction, right-hand side and old-current terms, shift, clamp, update sequencing
+   * - moments
+     - ``fce_moments``
+     - five 40-bit sums
+   * - output
+     - ``fce_output``
+     - estimate stream with a skid buffer
+   * - sequencer
+     - ``fce_control``
+     - frame phases, clock-gate enables, latency counter
+   * - wrappers
+     - ``fce_sram_256x64``, ``fce_sram_256x32``, ``fce_clock_gate``, ``fce_sync``, ``fce_reset_sync``
+     - kit macros and cells
+
+The lane count is the parameter ``LANES``, 12 in this design.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - function
+     - shift
+     - domain
+   * - ``core_clk``
+     - 137 MHz (7.299 ns)
+     - 25 MHz
+     - everything but the cfg side of the register port
+   * - ``cfg_clk``
+     - 50 MHz (20 ns)
+     - 25 MHz
+     - ``fce_port_cfg``
+
+The clocks are asynchronous.
+They meet only in the register-port handshake: a request level into ``core_clk`` and an acknowledge level into ``cfg_clk``, each through a two-flop ``fce_sync``, with the payload held stable by its source until the other side has taken it.
+A third ``fce_sync`` carries the core's reset state into ``cfg_clk``.
+
+``core_rst_n`` and ``cfg_rst_n`` are active low.
+Each is asserted asynchronously and released through an ``fce_reset_sync`` on its own clock, and each clears only its own domain.
+
+Core reset sequence
+~~~~~~~~~~~~~~~~~~~
+
+An asynchronous clear must never meet an SRAM write, so the registers that drive SRAM pins, and the logic that feeds them, have no asynchronous reset.
+On assertion of ``core_rst_n``:
+
+#. The port-facing flags (``meas_ready``, ``est_valid``) and the datapath clear at once.
+#. ``A_MEN`` and ``A_WEN`` of every bank are forced low from the second rising ``core_clk`` edge after assertion, by a copy of the reset that is asserted on ``core_clk`` edges.
+#. The bank sequencers, the bank address registers and the host bank-access logic are cleared synchronously from the third edge, after the enables are off.
+
+An SRAM access that is under way when the reset falls therefore completes as it was issued, at its own address, and none is issued afterwards.
+On release, the same copies release in the reverse order, and ``meas_ready`` rises within 8 core cycles after ``core_rst_n`` rises.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 80 ns (four ``cfg_clk`` cycles) with both clocks running.
+This covers the two-flop synchronizers of both domains, the three-edge SRAM sequence, and the cfg side seeing a core reset through its two-flop synchronizer.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates (``fce_clock_gate`` on sg13g2_slgcp_1, test enable tied to ``scan_en``) are placed per lane, per right-hand side accumulator group, for the sample buffer and for the register block.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - 137 MHz and 50 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - both 25 MHz
+
+Full scan uses the kit's scan flops in eight chains, inserted and stitched by location by our own scripts.
+Chains 0 to 6 hold the ``core_clk`` flops, balanced within one flop, and chain 7 holds the ``cfg_clk`` flops.
+No chain crosses a clock domain, so there are no lock-up latches.
+The reset synchronizers are kept off the chains, and with ``scan_mode`` high each reset port drives its domain's resets directly through a mux behind its ``fce_reset_sync``.
+The tester holds both resets inactive through shift.
+SRAM enables are held off while ``scan_en`` is high, and no chain ends on a synchronizer's first stage.
+``scan_out`` is tied low in the RTL and driven by the chains after insertion.
+
+Floorplan
+---------
+
+The die is a 4:1 strip with its long axis east to west.
+The core is sized from the first synthesis at 52% utilization, measured after the scan flops are swapped in and before placement (standard cells and macros over the core area).
+
+- The response banks ``u_bank_g0..2`` stand on the north edge (R0, pins facing south), with ``u_bank_p`` at the north-west corner.
+- The normal banks ``u_bank_a0..2`` stand on the south edge (MX, pins facing north), each under its response bank.
+- Macros abut the core edge, with channels of at least 30 um between them.
+- Each lane sits under its 16-bit quarter of both banks of its slice (``A_DOUT`` bits ``16m`` to ``16m + 15`` lie in quarter ``m`` of the macro's edge).
+- The solver sits at the centre of slice 1, so the loop's wires cross at most one slice each way.
+- Measurement pins are on the north edge in the gap between ``u_bank_p`` and ``u_bank_g0``, estimate pins on the south edge west of ``u_bank_a0``. The register port, clocks, resets and scan are on the west edge, and no pin is on the east edge.
+
+.. code-block:: text
+
+   north  | P  |meas| G0 (lanes 0-3)   | G1 (lanes 4-7)   | G2 (lanes 8-11)  |
+          | port, intake,| slice 0      | slice 1, solver  | slice 2          | east
+   west   | sample buffer|              |                  |                  | empty
+          | moments, out |              |                  |                  |
+   south  | est pins     | A0           | A1               | A2               |
+
+The north row needs 2,860 um (three 784.48 um banks, one 416.64 um bank and three 30 um channels).
+At 12 lanes the core is wider than that.
+At fewer lanes the core can be narrower than the row, and moving ``u_bank_p`` to the south row does not help, since that row then needs the same width.
+The fallback places ``u_bank_p`` inboard at the west end, off both edge rows, with its own channel and supply straps, so each edge row needs about 2,415 um.
+The floorplan script derives the core and fails if a macro row does not fit.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails follow the rows, TopMetal1 straps run north to south over the whole core, and Metal5 straps run east to west over the SRAMs to reach their Metal4 supply pins.
+The block's supply pins are on TopMetal1, and nothing is drawn on TopMetal2, which belongs to the chip.
+The static drop is held to 3% per rail, fed at the crossings of an assumed chip TopMetal2 grid whose pitch ``integration.rst`` states.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters on the west edge and runs on a trunk along the centre of the strip.
+The SRAM clock pins join the register tree.
+Fanout is at most 8, the kit's Liberty limit.
+The leaves that clock ``SOLVER_CTRL`` and its frame-start copy each keep four free sinks within the fanout, slew and skew limits, for a later revision that adds four bits to both.
+
+Signal routing uses Metal1 to Metal5.
+
+Verification
+------------
+
+The Python model in ``model/`` computes a frame bit for bit from the bank contents, the samples, the settings and the currents left by the last frame.
+It writes the test cases in ``tests/cases/`` with their expected streams.
+The SystemVerilog testbench in ``tb/`` is written from this document and ``interface.rst``, loads every bank through the register port, and compares every estimate word with its own reference and the model's cases.
+One of its runs is the sustained workload of back-to-back frames at the control rate, which gives the latency figure and the activity for power.
