@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was read against the requirements by readers who had no part in writing it.
+Each finding below has the case that fails, its severity, the fix now in ``plan.rst`` or ``interface.rst`` (or the reason for none), and the test or run that covers it.
+Rows DR1 to DR13 come from the first reading, and rows R1 to R6 from a second one.
+A cover marked *planned* is not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - DR1
+     - The sum over all 48 products includes the diagonal, and nothing adds the old current back. One uncoupled filament with rhs 1,000 and warm start 600 alternates 400, 600, 400.
+     - serious
+     - The update adds ``x(i) * 2^UPDATE_SHIFT`` before the shift, with the diagonal loaded as ``2^UPDATE_SHIFT``. The old current reaches the solver off the loop as the eighth term.
+     - model tests (single filament, coupled pair, clamped filament, random systems against a plain Gauss-Seidel); every bench run compares each frame with the reference
+   * - DR2
+     - A full reload spreads over about 60 control cycles, so frames are estimated from partly new banks, and a host access can meet a block read.
+     - serious
+     - Bank accesses only while disabled and idle, else ``reg_err`` with no effect. Frames taken while disabled are discarded and counted.
+     - bench run ``reload``
+   * - DR3
+     - A request raised in a core reset hangs, one open at reset can run twice, and an acknowledge lost in reset leaves the cfg side waiting.
+     - serious
+     - The core's reset state crosses into ``cfg_clk`` and ends an open request with ``reg_err``. Both handshake synchronizers reset to 1, and each side waits to see the other's level low after its own reset.
+     - bench runs ``core_reset``, ``cfg_reset``, ``both_resets``
+   * - DR4
+     - A bank access waiting for the end of a frame holds the port while ``est_ready`` is low, so ``STATUS`` cannot be read. A ``SOLVER_CTRL`` write lands mid-frame, so one frame mixes two settings.
+     - serious
+     - Every request completes within 12 ``cfg_clk`` cycles. ``CTRL`` and ``SOLVER_CTRL`` are copied at each frame's first word.
+     - bench run ``backpressure``
+   * - DR5
+     - A zero shifted through the core reset synchronizer resets the whole domain in the middle of shift.
+     - serious
+     - Reset synchronizers and the reset copies are off the chains, ``scan_mode`` drives the resets from the ports, and the crossing list has separate entries per mode.
+     - scan flush simulation through all eight chains (*planned*, with the chains)
+   * - DR6
+     - An asynchronous reset inside an SRAM write's setup window clears enable and address flops at different instants, so a word is written at a partly cleared address.
+     - moderate
+     - SRAM pin registers have no asynchronous reset. Enables are forced low from the second edge by a clocked reset copy, and the logic feeding the pin registers is cleared synchronously from the third.
+     - netlist structure check (*planned*); bench run ``core_reset`` during bank loads with read-back
+   * - DR7
+     - Without ``meas_last`` on word 64 a 65th word wraps the buffer index. An early ``meas_last`` leaves later passes reading the previous frame.
+     - moderate
+     - Exactly 64 words with ``meas_last`` on the last, otherwise the frame is discarded and counted.
+     - bench run ``framing``
+   * - DR8
+     - The threshold change needs to know that a filament is at zero, but the old current sits in its lane up to 1,110 um from the solver.
+     - moderate
+     - The old current reaches the solver (DR1), so its zero test is there.
+     - the later revision's bench runs and routed timing of S4
+   * - DR9
+     - The north row needs 2,860 um, more than a 52% core is wide at 8 lanes.
+     - moderate
+     - The floorplan script derives the core and fails if a row does not fit. The fallback is row R6.
+     - floorplan stage and ``flow/check_targets.tcl`` in CI
+   * - DR10
+     - The first update of a frame takes ``x(47)`` from the last stage, which then holds other work.
+     - minor
+     - The bypass and the current write act only on a valid update of the same frame.
+     - bench run ``workload`` (every frame after the first is compared)
+   * - DR11
+     - The latency table left out the right-hand side drains, and the lanes hold about 236 flops each, not 200.
+     - minor
+     - The latency table reads about 1,520 cycles at 12 lanes, and the lanes are budgeted at 2,850 flops.
+     - latency figure of bench run ``workload``
+   * - DR12
+     - The usable stage time left out clock derate and skew, about 5.7 ns rather than 6.1 ns.
+     - minor
+     - S3 is held to 5.2 ns at synthesis.
+     - placed timing at the slow corner with scan flops, clock gates, 5% OCV and 3% uncertainty (``runs/``)
+   * - DR13
+     - The size limit was read as 34,000 cells, allowing 51,000.
+     - none
+     - None: the limit sets 68,000 cells, so the size check allows 102,000.
+     - cell count of the first synthesis (``runs/``)
+   * - R1
+     - The drain writes the right-hand side while ``core_rst_n`` falls. Phase and address flops clear at their own delays, and unreset pin registers capture a write with a partly cleared address, so an offset or coordinate word is overwritten and survives the reset.
+     - serious
+     - The reset sequence of DR6: the pin registers' fan-in is cleared synchronously one edge after the enables are forced off, and the sequence is part of the minimum reset length (80 ns).
+     - netlist structure check (*planned*); bench run ``core_reset`` with read-back of every bank
+   * - R2
+     - A cfg reset falls after the core has committed a bank write but before ``reg_ack`` rises. The host keeps ``reg_req`` high, the cfg side sends it again after reset, and the same data lands one word higher without an error.
+     - serious
+     - A request that is high while the cfg side is in reset completes with ``reg_err`` and is not sent to the core. The host must write ``BANK_ADDR`` again.
+     - bench run ``cfg_reset``
+   * - R3
+     - A reset of the sending domain clears the handshake payload while the other side captures it, so a write executes with a mixed address, or a read returns zero without an error.
+     - serious
+     - The payload and response holding registers have no reset and load only for a new transfer with the handshake idle.
+     - bench runs ``core_reset`` and ``cfg_reset`` in every cycle of a transfer; crossings check (qualified payload)
+   * - R4
+     - An early ``meas_last`` followed by dropping to the next ``meas_last`` also discards the next, correct frame.
+     - moderate
+     - An early ``meas_last`` ends the bad frame, and the next word starts a new one. Words are dropped to the next ``meas_last`` only after a 64th word without it.
+     - model and bench run ``framing``
+   * - R5
+     - The later revision adds eight flops on the register block's gates, but the frozen tree may already have eight sinks on those leaves.
+     - moderate
+     - The leaves that clock ``SOLVER_CTRL`` and its frame-start copy keep four free sinks each, and the two are on separate gates.
+     - clock tree check before freeze (*planned*, with the clock tree)
+   * - R6
+     - Moving the parameter bank to the south row at fewer lanes moves the same overflow to the other edge.
+     - moderate
+     - At fewer lanes the parameter bank is placed inboard at the west end, so each edge row needs about 2,415 um. At 12 lanes the rows fit as planned.
+     - floorplan stage row-fit check
