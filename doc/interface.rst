@@ -192,6 +192,7 @@ The port is a four-phase handshake on ``cfg_clk``.
 ``reg_ack`` rises at most 12 ``cfg_clk`` cycles after ``reg_req`` rises, with both clocks at their functional frequencies, whatever the core is doing, and also while the core is in reset.
 ``reg_ack`` falls at most 2 ``cfg_clk`` cycles after ``reg_req`` falls.
 A write returns ``reg_rdata`` = 0, and a request answered with ``reg_err`` returns ``reg_rdata`` = 0.
+``reg_err`` and ``reg_rdata`` return to 0 when ``reg_ack`` falls.
 
 Registers
 ~~~~~~~~~
@@ -250,7 +251,7 @@ Every register is in the core domain and is cleared by a core reset.
    * - 0x08
      - ``BANK_RDATA_HI``
      - read
-     - returns the bits kept by the last ``BANK_RDATA_LO`` read and adds 1 to the word number
+     - returns the bits kept by the last ``BANK_RDATA_LO`` read (0 if none since the core reset) and adds 1 to the word number
      - 0
 
 ``STATUS`` fields:
@@ -283,11 +284,12 @@ A request completes with ``reg_err`` high and has no effect when:
 - its address is above 0x08;
 - it writes ``STATUS``, ``LATENCY``, ``BANK_RDATA_LO`` or ``BANK_RDATA_HI``;
 - it is a bank access (any address from 0x04 to 0x08) while ``CTRL.enable`` is set or ``STATUS.busy`` is set;
-- it is a bank access while ``BANK_ADDR`` selects bank 7;
+- it reads or writes a bank word (0x05 to 0x08) while ``BANK_ADDR`` selects bank 7 (``BANK_ADDR`` itself can always be written while disabled and idle);
 - the core is in reset when the request arrives;
 - it was already raised when the cfg side left reset.
 
-It completes with ``reg_err`` high when the core is reset while the request is open; it may or may not have taken effect.
+It completes with ``reg_err`` high when the core is reset while the request is open, and it may or may not have taken effect.
+A core reset that falls within the last three ``cfg_clk`` cycles before ``reg_ack`` rises can go unreported, because the request has then completed in the core (a register write it made is cleared by the reset).
 
 Where requests meet
 -------------------
@@ -340,7 +342,7 @@ Each reset is asserted asynchronously and clears only its own domain.
      - on the second rising ``core_clk`` edge after release
      - on the second rising ``cfg_clk`` edge after release
    * - first transfer
-     - ``meas_ready`` rises within 8 core cycles after release
+     - ``meas_ready`` rises within 8 core cycles after release; a request raised up to 6 ``cfg_clk`` cycles after release may still complete with ``reg_err`` and no effect, while the core's state crosses the synchronizer
      - a request raised after the domain has left reset is executed normally
 
 While in reset, ``meas_ready``, ``est_valid``, ``est_last``, ``reg_ack`` and ``reg_err`` are low.
