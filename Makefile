@@ -1,0 +1,91 @@
+NUM_THREADS ?= 8
+DESIGN_JSON ?= designs/fce.json
+export NUM_THREADS DESIGN_JSON
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build/fce
+LOGS := $(BUILD)/logs
+design = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(1)))' $(DESIGN_JSON))
+RTL := $(call design,["files"])
+SDC_FILES ?= $(call design,["flow"]["sdc"])
+export SDC_FILES
+
+OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
+COMMON := flow/settings.tcl flow/common.tcl
+
+# Yosys's abc can hang without a terminal when TMPDIR is long.
+YOSYS := TMPDIR=/tmp yosys -c
+
+.PHONY: synth floorplan scan pdn place repair detail_place flow-ci clean FORCE
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/3_scan.odb
+pdn: $(BUILD)/4_pdn.odb
+place: $(BUILD)/5_place.odb
+repair: $(BUILD)/6_repair.odb
+detail_place: $(BUILD)/7_detail_place.odb
+flow-ci: place
+
+# STAGES
+# Each stage depends on a hash of its inputs, which flow/hash.sh rewrites only
+# when their content changes.
+define stage
+$(BUILD)/$(1).hash: $(3) FORCE
+	@mkdir -p $(LOGS)
+	@flow/hash.sh $$@ $(4) $(3)
+
+$(2): $(BUILD)/$(1).hash
+	@echo "== $(1)"
+	@SECONDS=0; $(5) 2>&1 | tee $(LOGS)/$(1).log && echo "$(1) took $$$$SECONDS s" | tee -a $(LOGS)/$(1).log
+endef
+
+$(eval $(call stage,synth,$(BUILD)/1_synth.v,,flow/synth.tcl flow/settings.tcl $(DESIGN_JSON) $(RTL),\
+  $(YOSYS) flow/synth.tcl))
+$(eval $(call stage,floorplan,$(BUILD)/2_floorplan.odb,$(BUILD)/1_synth.v,flow/floorplan.tcl $(COMMON) $(SDC_FILES),\
+  $(OPENROAD) flow/floorplan.tcl))
+$(eval $(call stage,scan,$(BUILD)/3_scan.odb,$(BUILD)/2_floorplan.odb,flow/scan.tcl $(COMMON) $(SDC_FILES),\
+  $(OPENROAD) flow/scan.tcl))
+$(eval $(call stage,pdn,$(BUILD)/4_pdn.odb,$(BUILD)/3_scan.odb,flow/pdn.tcl $(COMMON) $(SDC_FILES),\
+  $(OPENROAD) flow/pdn.tcl))
+$(eval $(call stage,place,$(BUILD)/5_place.odb,$(BUILD)/4_pdn.odb,flow/place.tcl flow/picture.py $(COMMON) $(SDC_FILES),\
+  $(OPENROAD) flow/place.tcl))
+$(eval $(call stage,repair,$(BUILD)/6_repair.odb,$(BUILD)/5_place.odb,flow/repair.tcl flow/picture.py $(COMMON) $(SDC_FILES),\
+  $(OPENROAD) flow/repair.tcl))
+$(eval $(call stage,detail_place,$(BUILD)/7_detail_place.odb,$(BUILD)/6_repair.odb,flow/detail_place.tcl flow/picture.py $(COMMON) $(SDC_FILES),\
+  $(OPENROAD) flow/detail_place.tcl))
+
+clean:
+	rm -rf $(BUILD)
+
+# REPORTS AND CHECKS
+.PHONY: loop-report targets early bench stream model-test signoff-ci test
+
+loop-report: $(BUILD)/7_detail_place.odb
+	$(OPENROAD) flow/report_loop.tcl
+
+targets: $(BUILD)/5_place.odb
+	ODB=$(BUILD)/5_place.odb $(OPENROAD) flow/check_targets.tcl
+
+early: $(BUILD)/5_place.odb
+	signoff run signoff/fce.toml --early $(BUILD)/5_place.odb -j $(NUM_THREADS)
+
+bench:
+	python3 scripts/run_bench.py --jobs $(NUM_THREADS)
+
+# The workload's estimate stream, word by word with its cycle, against the record of the last revision.
+stream:
+	python3 scripts/run_bench.py --jobs $(NUM_THREADS) --only workload --out build/tb_stream
+	python3 scripts/compare_stream.py build/tb_stream/test=workload.log runs/streams/fce_workload.stream
+
+model-test:
+	python3 -m pytest -q model
+	python3 model/gen_cases.py --check
+
+signoff-ci:
+	signoff run signoff/fce.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/ci
+
+test: model-test signoff-ci stream flow-ci targets early
