@@ -15,6 +15,7 @@ KIT_MODELS = [
     PDK / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
     PDK / "sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
     PDK / "sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
+    PDK / "sg13g2_stdcell/verilog/sg13g2_udp.v",
     PDK / "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
 ]
 
@@ -27,7 +28,7 @@ def build(design, out, jobs):
             sys.exit(f"run_bench: missing {path}")
     command = [
         "verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-        "--top-module", bench["top"], "-DFUNCTIONAL", "--timescale", bench.get("timescale", "1ns/1ps"),
+        "--top-module", bench["top"], "-DFUNCTIONAL", "-CFLAGS", "-O1", "--timescale", bench.get("timescale", "1ns/1ps"),
         "-j", str(jobs), "--Mdir", str(out / "obj"), "-o", "bench",
     ] + [str(p) for p in KIT_MODELS + files]
     log = out / "build.log"
@@ -51,7 +52,9 @@ def run(binary, plusargs, period_ns, out, timeout):
         code = "timeout"
     seconds = time.monotonic() - start
     lines = log.read_text(errors="replace").splitlines()
-    last = lines[-1].strip() if lines else ""
+    # Verilator's closing report follows the bench's own last line
+    own = [line.strip() for line in lines if not line.startswith("- ")]
+    last = own[-1] if own else ""
     failed = any("BENCH FAIL" in line or "%Error" in line for line in lines)
     passed = code == 0 and last == "BENCH PASS" and not failed
     return name, passed, seconds, log
