@@ -1927,10 +1927,12 @@ module fce_tb;
 
   // Host traffic at random phases of the frames.
   bit traffic_on = 1'b0;
+  bit traffic_running = 1'b0;
   int solver_choice [0:5];
 
   task automatic host_traffic();
     int pick;
+    traffic_running = 1'b1;
     while (traffic_on) begin
       repeat (random_below(2, 60)) @(negedge cfg_clk);
       if (!traffic_on)
@@ -1947,6 +1949,7 @@ module fce_tb;
       else
         reg_wr(R_SOLVER, {16'h0, solver_choice[random_below(2, 6)]});
     end
+    traffic_running = 1'b0;
   endtask
 
   task automatic run_backpressure();
@@ -1995,21 +1998,15 @@ module fce_tb;
       wait_done(8 * CONTROL_CYCLES);
       est_high_pct = 100;
       if (k == 5) begin
-        traffic_on = 1'b0;
-        while (host_busy) @(negedge core_clk);
         reg_peek(R_LATENCY);
         if (model_latency != LATENCY_HOLD)
           fail($sformatf("bench: the long stall gave a latency of %0d only", model_latency));
-        traffic_on = 1'b1;
-        fork
-          host_traffic();
-        join_none
       end
     end
 
     // SOLVER_CTRL written just around a frame start
     traffic_on = 1'b0;
-    while (host_busy) @(negedge core_clk);
+    wait (!traffic_running);
     meas_gap_pct = 0;
     for (int d = 0; d < 12; d++) begin
       fork
