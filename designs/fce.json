@@ -63,7 +63,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=both_resets",
-      "+test=settings"
+      "+test=settings",
+      "+test=backpressure +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

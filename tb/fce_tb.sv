@@ -2486,8 +2486,10 @@ module fce_tb;
       finish_run();
     end
 
-    // both resets from the start
-    #(2.0);
+    // POWER-UP
+    // Both clocks run with the resets high first, so that the synchronizers from a random
+    // start leave reset once and the first assertion gives every asynchronous clear an edge.
+    #(100.0);
     bench_live = 1'b1;
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
