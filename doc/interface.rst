@@ -163,7 +163,7 @@ The block counts the words of a frame from 1.
      - missing last: the frame is discarded and counted in ``STATUS.framing_errors``, and the block drops every word up to and including the next one with ``meas_last``, then starts a new frame with the word after it
 
 A doubled ``meas_last`` (on word 64 and on the next word) therefore gives one good frame and a one-word frame with an early last.
-A discarded frame changes no current and produces no estimate.
+A discarded frame changes no current, writes no right-hand side word and produces no estimate.
 While words are dropped, ``meas_ready`` stays high and nothing else is counted.
 
 The block copies ``CTRL.enable`` when it takes the first word of a frame.
@@ -312,7 +312,7 @@ Where requests meet
    * - cfg reset while a request is open
      - ``reg_ack`` and ``reg_err`` clear at once. If ``reg_req`` is still high when the cfg side leaves reset, that request completes with ``reg_err`` and is not sent to the core. It may have taken effect before the reset, so the host must write ``BANK_ADDR`` again before it goes on with a bank sequence.
    * - both resets together
-     - both domains clear; requests raised after both have left reset complete normally
+     - both domains clear; requests raised after both have left reset complete normally, apart from the first 6 ``cfg_clk`` cycles after ``core_rst_n`` rises, as for a core reset alone
    * - ``meas_valid`` while ``meas_ready`` is low
      - nothing moves; the word is taken once ``meas_ready`` rises
    * - core reset during an estimate
@@ -339,7 +339,7 @@ Each reset is asserted asynchronously and clears only its own domain.
      - 80 ns, both clocks running
      - 80 ns, both clocks running
    * - domain leaves reset
-     - on the second rising ``core_clk`` edge after release
+     - on the second rising ``core_clk`` edge after release, and the bank sequencers on the fourth
      - on the second rising ``cfg_clk`` edge after release
    * - first transfer
      - ``meas_ready`` rises within 8 core cycles after release; a request raised up to 6 ``cfg_clk`` cycles after release may still complete with ``reg_err`` and no effect, while the core's state crosses the synchronizer
