@@ -1,0 +1,94 @@
+Leominster-FCE integration notes
+================================
+
+The block is a 4:1 strip between the acquisition block on its north edge and the control-law block on its south edge.
+The housekeeping block is across the die and reaches the register port on the west edge.
+Figures below come from run R002 (``runs/r002_first_placement.rst``) unless a later run is named.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 3,356.64 x 839.16 um
+   * - core
+     - 3,336.48 x 816.48 um, offset (10.08, 11.34) um
+   * - signal layers
+     - Metal2 to Metal5 (Metal1 inside cells)
+   * - supply pins
+     - ``VDD`` and ``VSS`` straps on TopMetal1, running north to south
+   * - TopMetal2
+     - free for the chip
+
+Pin order for the neighbours
+----------------------------
+
+All signal pins are 0.2 um wide on a 1.92 um pitch.
+``scripts/pin_order.py`` prints them from a placed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - order, west to east
+     - first pin (x, um)
+     - last pin (x, um)
+   * - north (acquisition block)
+     - Metal2
+     - ``meas_valid``, ``meas_ready``, ``meas_last``, ``meas_data[0]`` to ``meas_data[15]``
+     - 431.52
+     - 466.08
+   * - south (control-law block)
+     - Metal2
+     - ``est_valid``, ``est_ready``, ``est_last``, ``est_data[0]`` to ``est_data[31]``
+     - 207.84
+     - 273.12
+
+The register port, both clocks, both resets and the scan ports are on the west edge on Metal3.
+No pin is on the east edge.
+
+Timing budgets at the boundary
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - budget inside the block, in and out
+   * - ``meas_*``
+     - ``core_clk``
+     - 2.9 ns
+   * - ``est_*``
+     - ``core_clk``
+     - 3.3 ns
+   * - ``reg_*``
+     - ``cfg_clk``
+     - 10 ns
+   * - ``scan_*``
+     - shift clock, 25 MHz
+     - 8 ns
+
+Budgets count from the mean clock arrival at the block's registers.
+Inputs are driven by the equivalent of sg13g2_buf_4, and each output sees 10 fF.
+``core_clk`` and ``cfg_clk`` are asynchronous.
+The resets are asynchronous inputs and must be held low for at least 80 ns with both clocks running.
+
+Operation
+---------
+
+- A full reload of the response and normal banks is 1,344 words, two data transfers each plus the ``BANK_ADDR`` writes, and each transfer completes within 12 ``cfg_clk`` cycles (9 seen in the bench). At about 200 ns a transfer, a reload takes about 0.54 ms, and the estimator produces no estimate during it because it must be disabled.
+- A core reset cuts an estimate short without ``est_last``. The control-law block must discard a partial estimate when it sees the block's reset.
+- SRAM contents survive a core reset but not a power cycle.
+- The host must rewrite ``BANK_ADDR`` after any ``reg_err`` in a bank sequence.
+
+Power
+-----
+
+The static drop is budgeted at 3% per rail for this block.
+The sign-off analysis will feed the grid at the crossings of an assumed chip TopMetal2 grid over the block's TopMetal1 straps; the pitch is fixed with the power analysis and is not set yet.

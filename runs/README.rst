@@ -1,0 +1,43 @@
+Runs
+====
+
+Every run that decided something has a record here, failed ones too.
+Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 3% setup uncertainty.
+Before the clock tree the clocks are ideal and the parasitics are placement estimates.
+Area is standard-cell area without fill, and overflow is the total of a scratch global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS core_clk (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - R001
+     - 6ec1154 with an earlier flow
+     - detailed placement
+     - -12.114
+     - -45.668
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``r001_scan_enable.rst``
+   * - R002
+     - dab50df
+     - detailed placement
+     - 0.000 (worst +0.408)
+     - 0.000
+     - not run
+     - 5
+     - not run
+     - 888,410
+     - ``r002_first_placement.rst``
+
+The stream of the workload run is recorded in ``streams/``.
