@@ -91,4 +91,4 @@ Power
 -----
 
 The static drop is budgeted at 3% per rail for this block.
-The sign-off analysis will feed the grid at the crossings of an assumed chip TopMetal2 grid over the block's TopMetal1 straps; the pitch is fixed with the power analysis and is not set yet.
+The sign-off analysis will feed the grid at the crossings of an assumed chip TopMetal2 grid with the block's TopMetal1 straps. Its pitch will be fixed with the power analysis.

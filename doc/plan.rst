@@ -424,8 +424,8 @@ The core is sized from the first synthesis at 52% utilization, measured after th
 - The response banks ``u_bank_g0..2`` stand on the north edge (R0, pins facing south), with ``u_bank_p`` at the north-west corner.
 - The normal banks ``u_bank_a0..2`` stand on the south edge (MX, pins facing north), each under its response bank.
 - Macros abut the core edge, with channels of at least 30 um between them.
-- Each lane sits under its 16-bit quarter of both banks of its slice (``A_DOUT`` bits ``16m`` to ``16m + 15`` lie in quarter ``m`` of the macro's edge).
-- The solver sits at the centre of slice 1, so the loop's wires cross at most one slice each way.
+- The read data of each bank is captured in a register row at its pins, and the lanes take it one cycle later. ``A_DOUT`` bits ``16m`` to ``16m + 15`` lie in quarter ``m`` of the macro's edge and feed lane ``4k + m``.
+- The lanes stay in bank order, and the timing-driven placer keeps them between their banks and the solver rather than under their quarters. Holding each lane under its quarter stretched the solver loop over the whole strip and missed setup by 3.65 ns at placement (run R003), while the coefficient paths have about 1 ns to spare with the capture rows at the macros.
 - Measurement pins are on the north edge in the gap between ``u_bank_p`` and ``u_bank_g0``, estimate pins on the south edge west of ``u_bank_a0``. The register port, clocks, resets and scan are on the west edge, and no pin is on the east edge.
 
 .. code-block:: text

@@ -39,5 +39,15 @@ Area is standard-cell area without fill, and overflow is the total of a scratch 
      - not run
      - 888,410
      - ``r002_first_placement.rst``
+   * - R003
+     - dab50df, scratch placement script
+     - global placement
+     - -3.650
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``r003_lane_regions.rst``
 
 The stream of the workload run is recorded in ``streams/``.

@@ -131,7 +131,7 @@ The lanes keep their bank order, but the timing-driven placer pulls them toward 
 Lane 0's flops have a median x of 1,219 um against its quarter at 481 to 651 um, and lane 11's 3,018 um against 3,167 to 3,336 um.
 The solver's median x is 1,200 um, west of slice 1.
 The loop still meets timing with this placement.
-R003 tries placement regions that hold each lane under its quarter.
+R003 tried placement regions that hold each lane under its quarter, and missed setup by 3.65 ns.
 
 Not checked
 -----------
