@@ -86,6 +86,6 @@ model-test:
 	python3 model/gen_cases.py --check
 
 signoff-ci:
-	signoff run signoff/fce.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/ci
+	signoff run signoff/fce.toml --only lock,design,bench,goals,coverage,mutants -j $(NUM_THREADS) --out build/signoff/ci
 
 test: model-test signoff-ci stream flow-ci targets early
