@@ -62,7 +62,7 @@ clean:
 	rm -rf $(BUILD)
 
 # REPORTS AND CHECKS
-.PHONY: loop-report targets early bench stream model-test signoff-ci test
+.PHONY: loop-report targets early bench stream model-test signoff-ci sram-pins reset-sim test
 
 loop-report: $(BUILD)/7_detail_place.odb
 	$(OPENROAD) flow/report_loop.tcl
@@ -88,4 +88,13 @@ model-test:
 signoff-ci:
 	signoff run signoff/fce.toml --only lock,design,bench,goals,coverage,mutants -j $(NUM_THREADS) --out build/signoff/ci
 
-test: model-test signoff-ci stream flow-ci targets early
+# SRAM pins never fed by an asynchronously reset flop, checked on the synthesized netlist
+sram-pins: $(BUILD)/1_synth.v
+	NETLIST=$(BUILD)/1_synth.v $(OPENROAD) scripts/check_sram_pins.tcl
+
+# No control output unknown after reset, in four-state simulation
+reset-sim: $(BUILD)/1_synth.v
+	scripts/reset_sim.sh rtl
+	scripts/reset_sim.sh netlist $(BUILD)/1_synth.v
+
+test: model-test signoff-ci stream flow-ci sram-pins reset-sim targets early

@@ -44,7 +44,7 @@ A cover marked *planned* is not built yet.
      - An asynchronous reset inside an SRAM write's setup window clears enable and address flops at different instants, so a word is written at a partly cleared address.
      - moderate
      - SRAM pin registers have no asynchronous reset. Enables are forced low from the second edge by a clocked reset copy, and the logic feeding the pin registers is cleared synchronously from the third.
-     - netlist structure check (*planned*); bench run ``core_reset`` during bank loads with read-back
+     - ``scripts/check_sram_pins.tcl`` on the synthesized netlist (``make sram-pins``, in CI); bench run ``core_reset`` during bank loads with read-back
    * - DR7
      - Without ``meas_last`` on word 64 a 65th word wraps the buffer index. An early ``meas_last`` leaves later passes reading the previous frame.
      - moderate
@@ -84,7 +84,7 @@ A cover marked *planned* is not built yet.
      - The drain writes the right-hand side while ``core_rst_n`` falls. Phase and address flops clear at their own delays, and unreset pin registers capture a write with a partly cleared address, so an offset or coordinate word is overwritten and survives the reset.
      - serious
      - The reset sequence of DR6: the pin registers' fan-in is cleared synchronously one edge after the enables are forced off, and the sequence is part of the minimum reset length (80 ns).
-     - netlist structure check (*planned*); bench run ``core_reset`` with read-back of every bank
+     - ``scripts/check_sram_pins.tcl`` (166 pin registers and 183 registers in their fan-in, none reset asynchronously); bench run ``core_reset`` with resets in every half ``cfg_clk`` cycle of a bank commit and read-back
    * - R2
      - A cfg reset falls after the core has committed a bank write but before ``reg_ack`` rises. The host keeps ``reg_req`` high, the cfg side sends it again after reset, and the same data lands one word higher without an error.
      - serious
@@ -103,10 +103,10 @@ A cover marked *planned* is not built yet.
    * - R5
      - The later revision adds eight flops on the register block's gates, but the frozen tree may already have eight sinks on those leaves.
      - moderate
-     - The leaves that clock ``SOLVER_CTRL`` and its frame-start copy keep four free sinks each, and the two are on separate gates.
+     - The leaves that clock ``SOLVER_CTRL`` and its frame-start copy keep four free sinks each. The two are on separate gates in the RTL (``u_gate_solver`` and ``u_gate_frame`` in ``fce_regs``).
      - clock tree check before freeze (*planned*, with the clock tree)
    * - R6
      - Moving the parameter bank to the south row at fewer lanes moves the same overflow to the other edge.
      - moderate
-     - At fewer lanes the parameter bank is placed inboard at the west end, so each edge row needs about 2,415 um. At 12 lanes the rows fit as planned.
-     - floorplan stage row-fit check
+     - At fewer lanes the parameter bank is placed inboard at the west end, so each edge row needs about 2,415 um. At 12 lanes the rows fit as planned (north row 2,860 um of 3,336 um), so the fallback is not built.
+     - floorplan stage row-fit check, and ``flow/check_targets.tcl``
