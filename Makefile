@@ -19,13 +19,14 @@ COMMON := flow/settings.tcl flow/common.tcl
 # Yosys's abc can hang without a terminal when TMPDIR is long.
 YOSYS := TMPDIR=/tmp yosys -c
 
-.PHONY: synth floorplan scan pdn place repair detail_place flow-ci clean FORCE
+.PHONY: synth floorplan scan pdn place stitch repair detail_place flow-ci clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
 place: $(BUILD)/5_place.odb
+stitch: $(BUILD)/5_1_stitch.odb
 repair: $(BUILD)/6_repair.odb
 detail_place: $(BUILD)/7_detail_place.odb
 flow-ci: place
@@ -53,7 +54,9 @@ $(eval $(call stage,pdn,$(BUILD)/4_pdn.odb,$(BUILD)/3_scan.odb,flow/pdn.tcl $(CO
   $(OPENROAD) flow/pdn.tcl))
 $(eval $(call stage,place,$(BUILD)/5_place.odb,$(BUILD)/4_pdn.odb,flow/place.tcl flow/picture.py $(COMMON) $(SDC_FILES),\
   $(OPENROAD) flow/place.tcl))
-$(eval $(call stage,repair,$(BUILD)/6_repair.odb,$(BUILD)/5_place.odb,flow/repair.tcl flow/picture.py $(COMMON) $(SDC_FILES),\
+$(eval $(call stage,stitch,$(BUILD)/5_1_stitch.odb,$(BUILD)/5_place.odb,flow/stitch.tcl $(COMMON) $(SDC_FILES),\
+  $(OPENROAD) flow/stitch.tcl))
+$(eval $(call stage,repair,$(BUILD)/6_repair.odb,$(BUILD)/5_1_stitch.odb,flow/repair.tcl flow/picture.py $(COMMON) $(SDC_FILES),\
   $(OPENROAD) flow/repair.tcl))
 $(eval $(call stage,detail_place,$(BUILD)/7_detail_place.odb,$(BUILD)/6_repair.odb,flow/detail_place.tcl flow/picture.py $(COMMON) $(SDC_FILES),\
   $(OPENROAD) flow/detail_place.tcl))
@@ -62,10 +65,14 @@ clean:
 	rm -rf $(BUILD)
 
 # REPORTS AND CHECKS
-.PHONY: loop-report targets early bench stream model-test signoff-ci sram-pins reset-sim test
+.PHONY: loop-report scan-flush targets early bench stream model-test signoff-ci sram-pins reset-sim test
 
 loop-report: $(BUILD)/7_detail_place.odb
 	$(OPENROAD) flow/report_loop.tcl
+
+# Each chain shifts a known pattern from scan_in to scan_out, in simulation of a netlist written from the database
+scan-flush: $(BUILD)/7_detail_place.odb
+	scripts/scan_flush.sh $(BUILD)/7_detail_place.odb $(BUILD)/reports/scan_chains.txt
 
 targets: $(BUILD)/5_place.odb
 	ODB=$(BUILD)/5_place.odb $(OPENROAD) flow/check_targets.tcl
@@ -98,3 +105,23 @@ reset-sim: $(BUILD)/1_synth.v
 	scripts/reset_sim.sh netlist $(BUILD)/1_synth.v
 
 test: model-test signoff-ci stream flow-ci sram-pins reset-sim targets early
+
+# CLOCK TREE, ROUTING AND GDS
+.PHONY: cts groute route final gds
+
+cts: $(BUILD)/8_cts.odb
+groute: $(BUILD)/9_groute.odb
+route: $(BUILD)/10_route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+$(eval $(call stage,cts,$(BUILD)/8_cts.odb,$(BUILD)/7_detail_place.odb,flow/cts.tcl $(COMMON) $(SDC_FILES),\
+  $(OPENROAD) flow/cts.tcl))
+$(eval $(call stage,groute,$(BUILD)/9_groute.odb,$(BUILD)/8_cts.odb,flow/groute.tcl flow/picture.py $(COMMON) $(SDC_FILES),\
+  $(OPENROAD) flow/groute.tcl))
+$(eval $(call stage,route,$(BUILD)/10_route.odb,$(BUILD)/9_groute.odb,flow/route.tcl $(COMMON) $(SDC_FILES),\
+  $(OPENROAD) flow/route.tcl))
+$(eval $(call stage,final,$(BUILD)/final.odb,$(BUILD)/10_route.odb,flow/final.tcl flow/picture.py $(COMMON) $(SDC_FILES),\
+  $(OPENROAD) flow/final.tcl))
+$(eval $(call stage,gds,$(BUILD)/final.gds,$(BUILD)/final.odb,flow/gds.py,\
+  klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd out=$(BUILD)/final.gds))
