@@ -30,6 +30,56 @@ def run_case(banks, solver_ctrl, frames):
     return results
 
 
+# MOMENT ADDER CARRIES
+# The moments unit adds each product to its sum as a carry-save pair, in a prefix adder. When the
+# result is exactly zero, the carry runs from the lowest set bit of the sum vector to bit 39, so
+# that one add passes a carry through every propagate group above that bit.
+
+BIAS = 0x55550000
+MASK40 = (1 << 40) - 1
+
+
+def compress(a, b, c, width):
+    mask = (1 << width) - 1
+    return (a ^ b ^ c) & mask, ((a & b | a & c | b & c) << 1) & mask
+
+
+def booth_product(current, coordinate):
+    multiplicand = coordinate & 0xFFFF
+    wide = multiplicand | (multiplicand >> 15) << 16
+    terms = []
+    negative = 0
+    for g in range(8):
+        window = (current << 1 >> 2 * g) & 7
+        one = (window ^ window >> 1) & 1
+        two = window in (3, 4)
+        magnitude = (wide if one else 0) | ((multiplicand << 1) & 0x1FFFF if two else 0)
+        selected = magnitude ^ (0x1FFFF if window >> 2 else 0)
+        row = (selected ^ 0x10000) << 2 * g
+        if g > 0:
+            row |= negative << 2 * g - 2
+        terms.append(row & 0xFFFFFFFF)
+        negative = window >> 2
+    terms.append(negative << 14)
+
+    # Same tree as the unit, so the pair is bit for bit the one it adds
+    a = compress(*terms[0:3], 32)
+    b = compress(*terms[3:6], 32)
+    c = compress(*terms[6:9], 32)
+    d = compress(a[0], a[1], b[0], 32)
+    e = compress(b[1], c[0], c[1], 32)
+    f = compress(d[0], d[1], e[0], 32)
+    return compress(f[0], f[1], e[1], 32)
+
+
+def zero_crossing_run(current, coordinate):
+    """Lowest bit of the carry run when the product of the last filament brings a sum to zero."""
+    before = -(current * coordinate + BIAS) & MASK40
+    total, carry = compress(before, *booth_product(current, coordinate), 40)
+    assert (total + carry) & MASK40 == 0
+    return (total & -total).bit_length() - 1
+
+
 # NOMINAL SET-UP
 
 def contour_point(s):
@@ -251,11 +301,53 @@ def case_active_set():
     return banks, solver_ctrl, frames, results
 
 
+def case_carry():
+    rng = random.Random(5)
+
+    response = [[ONE if j == i else 0 for j in range(fce.SENSORS)] for i in range(fce.FILAMENTS)]
+    normal = [[ONE if j == i else 0 for j in range(fce.FILAMENTS)] for i in range(fce.FILAMENTS)]
+    offsets = [rng.randint(-8, 8) for _ in range(fce.SENSORS)]
+
+    # In the first two frames every sum returns to zero at the last filament, whose coordinate is
+    # picked for a carry run from bit 1, the longest the adder can see. Filaments 45 and 46 cancel
+    # the rest, and filament 46 carries a current of 1 so that its coordinate takes the remainder.
+    # The second frame triples every current.
+    currents = [rng.randint(0, 10000) for _ in range(fce.FILAMENTS - 3)]
+    currents += [rng.randint(5000, 10000), 1, 2 * rng.randint(500, 5000) + 1]
+    coords = {}
+    for name in ("R", "Z", "RR", "ZZ"):
+        last = rng.randint(-32767, 32767)
+        while zero_crossing_run(currents[-1], last) != 1 or zero_crossing_run(3 * currents[-1], last) != 1:
+            last = rng.randint(-32767, 32767)
+        while True:
+            values = [rng.randint(-32767, 32767) for _ in range(fce.FILAMENTS - 3)]
+            rest = -currents[-1] * last - sum(x * c for x, c in zip(currents, values))
+            closing = (2 * rest + currents[-3]) // (2 * currents[-3])
+            remainder = rest - closing * currents[-3]
+            if abs(closing) <= 32767 and abs(remainder) <= 32767:
+                break
+        coords[name] = values + [closing, remainder, last]
+    banks = fce.pack_banks(response, normal, offsets, coords)
+
+    frames = []
+    for x in (currents, [3 * c for c in currents], [rng.randint(0, 4000) for _ in range(fce.FILAMENTS)]):
+        unused = [rng.randint(-30000, 30000) for _ in range(fce.SENSORS - fce.FILAMENTS)]
+        frames.append([y + o for y, o in zip(x, offsets)] + unused)
+
+    solver_ctrl = control_word(14, 0, 0)
+    results = run_case(banks, solver_ctrl, frames)
+
+    assert results[1][2] == [3 * c for c in currents]
+    assert all(w == 0 for words, rhs, x in results[:2] for w in words[49:])
+    return banks, solver_ctrl, frames, results
+
+
 CASES = {
     "nominal": case_nominal,
     "extremes": case_extremes,
     "active_set": case_active_set,
     "settings": case_settings,
+    "carry": case_carry,
 }
 
 

@@ -369,6 +369,80 @@ def test_nominal_currents_mostly_inside_range():
         assert max(currents) < fce.CURRENT_MAX
 
 
+# MOMENT ADDER CARRIES
+
+def test_booth_product_is_the_raised_product():
+    rng = random.Random(11)
+    pairs = [(0, 0), (fce.CURRENT_MAX, -32768), (fce.CURRENT_MAX, 32767), (1, -1)]
+    pairs += [(rng.randint(0, fce.CURRENT_MAX), rng.randint(-32768, 32767)) for _ in range(500)]
+    for current, coordinate in pairs:
+        total, carry = gen_cases.booth_product(current, coordinate)
+        assert total + carry == current * coordinate + gen_cases.BIAS
+
+
+def test_zero_crossing_run():
+    # With no current the pair is BIAS alone, and BIAS xor minus BIAS starts at bit 17
+    assert gen_cases.zero_crossing_run(0, 12345) == 17
+    assert all(gen_cases.zero_crossing_run(4 * x, c) >= 3 for x, c in [(1, 7), (250, -9), (3001, 32767)])
+
+
+def prefix_add(a, b, cut=None):
+    generate = [(a >> i) & (b >> i) & 1 for i in range(40)]
+    propagate = [((a ^ b) >> i) & 1 for i in range(40)]
+    span = 1
+    while span < 40:
+        g, p = list(generate), list(propagate)
+        for i in range(span, 40):
+            g[i] = generate[i] | propagate[i] & generate[i - span]
+            p[i] = propagate[i] & propagate[i - span]
+        if cut is not None and cut[0] == span:
+            p[cut[1]] = 0
+        generate, propagate = g, p
+        span *= 2
+    carries = sum(generate[i] << (i + 1) for i in range(39))
+    return (a ^ b ^ carries) & gen_cases.MASK40
+
+
+def moment_word(currents, coordinates, shift, cut=None):
+    total = -fce.FILAMENTS * gen_cases.BIAS & gen_cases.MASK40
+    for current, coordinate in zip(currents, coordinates):
+        pair = gen_cases.booth_product(current, coordinate)
+        total = prefix_add(*gen_cases.compress(total, *pair, 40), cut)
+    total -= total >> 39 << 40
+    return sat(total >> shift, 32) % (1 << 32)
+
+
+# Group (span, i) is the propagate of bits i - 2 span + 1 to i after the level of that span. Only
+# groups above bit 1 and below bit 39 can change a sum, since no carry starts at bit 0.
+def reached_groups(folder, frames):
+    banks = read_hex(folder / "banks.hex", 16)
+    ctrl = int(read_hex(folder / "config.hex", 8)[0], 16)
+    words = [int(v, 16) for v in read_hex(folder / "expected.hex", 8)]
+    coords = [[sfield(banks[256 * 6 + 32 + 2 * i + k // 2], k % 2) for i in range(48)] for k in range(4)]
+    groups = [(span, i) for span in (1, 2, 4, 8, 16) for i in range(2 * span + 1, 39)]
+    reached = {"low": set(), "high": set()}
+    for frame in frames:
+        currents = [w & 0xFFFF for w in words[53 * frame:53 * frame + 48]]
+        for k, coordinates in enumerate(coords):
+            adder = "low" if k % 2 == 0 else "high"
+            expected = words[53 * frame + 49 + k]
+            assert moment_word(currents, coordinates, ctrl >> 12 & 15) == expected
+            for cut in groups:
+                if cut not in reached[adder] and moment_word(currents, coordinates, ctrl >> 12 & 15, cut) != expected:
+                    reached[adder].add(cut)
+    return groups, reached
+
+
+def test_carry_case_reaches_every_adder_group():
+    groups, reached = reached_groups(CASES_DIR / "carry", [0, 1])
+    assert reached == {"low": set(groups), "high": set(groups)}
+
+
+def test_ordinary_frame_leaves_adder_groups_unreached():
+    groups, reached = reached_groups(CASES_DIR / "carry", [2])
+    assert len(reached["low"]) < len(groups) and len(reached["high"]) < len(groups)
+
+
 def run_check(*args):
     command = [sys.executable, str(MODEL_DIR / "gen_cases.py"), "--check", *args]
     return subprocess.run(command, capture_output=True, text=True, timeout=120)

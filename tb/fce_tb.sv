@@ -456,17 +456,38 @@ module fce_tb;
   int          early_done = 0;
   int          cut_by_core = 0;           // requests open across a core reset
   int          cut_by_cfg = 0;            // requests open across a cfg reset
+  logic [7:0]  abort_recent = 8'h0;       // bit k: an enabled frame ended in a framing error k samples ago
+
+  // A frame that started enabled and ends in a framing error has bank reads in flight for three
+  // more cycles. The block stays in intake, and so busy, from the second to the fifth sample after
+  // the edge that takes the word which ends it. The first and sixth may go either way.
+  function automatic bit abort_tail();
+    return |abort_recent[5:2];
+  endfunction
+
+  function automatic bit abort_tail_edge();
+    return abort_recent[1] || abort_recent[6];
+  endfunction
 
   function automatic logic [7:0] model_phase_mask();
     case (frame_state)
-      F_TAKE:  return frame_enabled ? 8'b0000_0010 : 8'b0000_0001;
+      F_TAKE:  if (frame_enabled) return 8'b0000_0010;
       F_BUSY:  return due_started ? 8'b0001_0000 : 8'b0001_1100;
-      default: return 8'b0000_0001;
+      default: ;
     endcase
+    if (abort_tail())
+      return 8'b0000_0010;
+    if (abort_tail_edge())
+      return 8'b0000_0011;
+    return 8'b0000_0001;
   endfunction
 
   function automatic bit model_busy();
-    return (frame_state == F_TAKE && frame_enabled) || frame_state == F_BUSY;
+    return (frame_state == F_TAKE && frame_enabled) || frame_state == F_BUSY || abort_tail();
+  endfunction
+
+  function automatic bit model_busy_maybe();
+    return model_busy() || abort_tail_edge();
   endfunction
 
   function automatic void frame_start();
@@ -543,10 +564,12 @@ module fce_tb;
     frame_count++;
     if (last && frame_count < 64) begin
       model_framing++;
+      abort_recent[0] = frame_enabled;
       frame_state = F_IDLE;
     end
     else if (frame_count == 64 && !last) begin
       model_framing++;
+      abort_recent[0] = frame_enabled;
       frame_state = F_DROP;
     end
     else if (frame_count == 64) begin
@@ -664,11 +687,12 @@ module fce_tb;
   function automatic void core_sample();
     bit ready_expected;
     core_ticks++;
+    abort_recent = abort_recent << 1;
     if (!bench_live)
       return;
     if (request_open) begin
       request_phase_mask |= model_phase_mask();
-      request_busy_or |= model_busy();
+      request_busy_or |= model_busy_maybe();
       request_busy_and &= model_busy();
     end
 
@@ -975,7 +999,7 @@ module fce_tb;
       request_cfg_hit = 1'b0;
       request_captured = 1'b0;
       request_phase_mask = model_phase_mask();
-      request_busy_or = model_busy();
+      request_busy_or = model_busy_maybe();
       request_busy_and = model_busy();
       request_count0[0] = model_frames;
       request_count0[1] = model_framing;
@@ -1030,7 +1054,7 @@ module fce_tb;
       request_count1[2] = model_discarded;
       request_latency1 = model_latency;
       request_phase_mask |= model_phase_mask();
-      request_busy_or |= model_busy();
+      request_busy_or |= model_busy_maybe();
       request_busy_and &= model_busy();
       request_open = 1'b0;
       reg_judge(write, addr, wdata, rdata, err);
@@ -1455,6 +1479,7 @@ module fce_tb;
     model_registers_reset();
     frame_state = F_IDLE;
     frame_count = 0;
+    abort_recent = 8'h0;
     due_started = 1'b0;
     est_hold = 1'b0;
     ready_risen = 1'b0;
@@ -1793,6 +1818,16 @@ module fce_tb;
     if (estimates_done != 8)
       fail($sformatf("extremes and active_set: %0d estimates, expected 8", estimates_done));
     check_quiet_registers();
+
+    // moment sums that return to zero, with a carry through every group of the moment adder
+    reg_wr(R_CTRL, 32'h0);
+    start_case("carry", 1'b1);
+    case_track_next = 0;
+    for (int k = 0; k < case_frames; k++)
+      push_case_frame(k);
+    wait_done(4 * CONTROL_CYCLES * case_frames);
+    expect_estimates(8 + case_frames, "carry");
+    check_quiet_registers();
   endtask
 
   task automatic run_settings();
@@ -2024,7 +2059,8 @@ module fce_tb;
   endtask
 
   task automatic run_framing();
-    int count_start;
+    int          count_start;
+    logic [31:0] data;
     figure_wanted = 1'b1;
     start_case("nominal", 1'b0);
     case_track_next = 0;
@@ -2092,6 +2128,24 @@ module fce_tb;
     if (model_framing != count_start + 300)
       fail("bench: framing error count");
     reg_peek(R_STATUS);
+
+    // one-word frames two to four cycles apart, each still reading the banks when the next arrives
+    meas_gap_pct = 100;
+    meas_gap_max = 3;
+    count_start = model_framing;
+    for (int k = 0; k < 160; k++)
+      push_random_words(1, 0);
+    wait_cycles(10);
+    for (int k = 0; k < 8; k++) begin
+      reg_rd(R_STATUS, data);
+      if (meas_queue.size() == 0)
+        fail("bench: the one-word frames ran out before the STATUS reads ended");
+      else if (data[3:0] != 4'h9)
+        fail($sformatf("STATUS is %08h between one-word frames, expected busy in intake", data));
+    end
+    wait_queue_empty(1000);
+    if (model_framing != count_start + 160)
+      fail("bench: framing error count");
     meas_gap_pct = 0;
 
     // enable set inside a frame that started disabled, cleared inside one that started enabled
@@ -2445,7 +2499,7 @@ module fce_tb;
   end
 
   // MAIN
-  string case_names [0:3] = '{"nominal", "extremes", "active_set", "settings"};
+  string case_names [0:4] = '{"nominal", "extremes", "active_set", "settings", "carry"};
 
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
