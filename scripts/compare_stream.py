@@ -37,7 +37,7 @@ def main():
         sys.exit(f"compare_stream: {len(words)} words in {frames} frames, expected {53 * frames}")
 
     if args.write:
-        lines = ["# estimate stream of the workload run: frame word cycle data"]
+        lines = ["# estimate stream of the workload run: frame, word, cycles after the frame's 64th sample, data"]
         lines += [f"{f} {w} {c} {d}" for f, w, c, d in words]
         Path(args.record).write_text("\n".join(lines) + "\n")
         print(f"recorded {len(words)} words of {frames} frames in {args.record}")

@@ -655,8 +655,9 @@ module fce_tb;
     end
     if (last != (w == 52))
       fail($sformatf("estimate %0d word %0d: est_last is %0b", estimates_done, w, last));
+    // Cycles count from the frame's 64th word, so the record follows the block and not the bench's schedule
     if (stream_print)
-      $display("STREAM %0d %0d %0d %08h", estimates_done, w, core_cycle, data);
+      $display("STREAM %0d %0d %0d %08h", estimates_done, w, core_cycle - frame_end_cycle, data);
     due_offsets[w] = int'(core_cycle - frame_end_cycle);
     due_word++;
     if (w == 52)
