@@ -1,10 +1,13 @@
 include = "signoff/fce.limits.toml"
 design = "designs/fce.json"
 
+[vars]
+build = "build/fce"
+
 [files]
-synth = "build/fce/1_synth.v"
-odb = "build/fce/final.odb"
-gds = "build/fce/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # MODES
 [[mode]]
