@@ -1,0 +1,125 @@
+source [file dirname [info script]]/settings.tcl
+source $flow_dir/common.tcl
+
+# The SDC propagates the clocks and moves the port budgets to the built tree.
+set ::clock_tree_built 1
+open_checkpoint $build_dir/8_cts.odb
+set block [ord::get_db_block]
+
+# Both sign-off modes hold scan_en constant, so its hold is not timed (see cts.tcl).
+set_false_path -hold -from [get_ports scan_en]
+
+# SLACK TABLE
+proc report_slack { file } {
+  global clocks corners
+  set channel [open $file w]
+  puts $channel [format "%-10s %-6s %-6s %10s %10s %12s %10s" clock corner check worst_ns wns_ns tns_ns failing]
+  foreach corner $corners {
+    foreach {check side} {setup max hold min} {
+      foreach clock $clocks {
+        set worst 1e30
+        set tns 0.0
+        set failing 0
+        foreach end [find_timing_paths -scenes $corner -path_group $clock -path_delay $side \
+                       -group_path_count 1000000 -endpoint_path_count 1] {
+          set slack [sta::time_sta_ui [$end slack]]
+          set worst [expr { min($worst, $slack) }]
+          if { $slack < 0 } {
+            set tns [expr { $tns + $slack }]
+            incr failing
+          }
+        }
+        puts $channel [format "%-10s %-6s %-6s %10.3f %10.3f %12.3f %10d" $clock $corner $check $worst \
+          [expr { min(0.0, $worst) }] $tns $failing]
+      }
+    }
+  }
+  close $channel
+  puts [read [open $file]]
+}
+
+# GLOBAL ROUTE
+# Metal2 and Metal3 keep most of their tracks for the detailed router, which
+# slows down when they are crowded.
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+utl::teeStringBegin
+set failed [catch { global_route -verbose -congestion_report_file $report_dir/9_groute.congestion.rpt } message]
+set text [utl::teeStringEnd]
+
+# OVERFLOW
+set overflow -1
+set channel [open $report_dir/9_groute.overflow.rpt w]
+foreach line [split $text "\n"] {
+  if { [regexp {^(Layer |Metal\d|Total)} $line] } {
+    puts $channel $line
+  }
+  if { [regexp {^Total\s.*\s(\d+)\s*$} $line -> total] } {
+    set overflow $total
+  }
+}
+close $channel
+if { $failed || $overflow != 0 } {
+  error "global route overflows ($overflow in total, see 9_groute.overflow.rpt): $message"
+}
+
+# REPAIR
+# Electrical limits are repaired on the routed estimate, with a fifth of
+# margin on capacitance because one SRAM output came out 15% over its limit
+# once routed. Timing is repaired only within its margins, since every
+# change reroutes the nets it touches. Sign-off's slow corner takes 12% more
+# wire capacitance than the flow's nominal RC, which cost a path across the
+# strip 0.3 ns, so setup keeps 0.35 ns here.
+set setup_margin 0.35
+set hold_margin 0.05
+estimate_parasitics -global_routing
+report_slack $report_dir/9_groute.before_repair.slack.rpt
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+global_route -start_incremental
+repair_design -cap_margin 20
+if { $worst_setup < $setup_margin } {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if { $worst_hold < $hold_margin } {
+  repair_timing -hold -hold_margin $hold_margin
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/9_groute.repair_congestion.rpt
+global_connect
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+global_connect
+check_placement -verbose
+set antenna_nets [check_antennas -report_file $report_dir/9_groute.antenna.rpt]
+
+# TIMING
+estimate_parasitics -global_routing
+report_slack $report_dir/9_groute.slack.rpt
+report_to_file $report_dir/9_groute.timing.rpt foreach corner $corners {
+  foreach clock $clocks {
+    report_checks -scenes $corner -path_delay max -group_path_count 3 -path_group $clock \
+      -format full_clock_expanded -fields {capacitance slew fanout}
+    report_checks -scenes $corner -path_delay min -group_path_count 3 -path_group $clock \
+      -format full_clock_expanded -fields {capacitance slew fanout}
+  }
+}
+
+write_db $build_dir/9_groute.odb
+
+# CONGESTION PICTURE
+write_guides $build_dir/9_groute.guide
+write_def $build_dir/9_groute.def
+if { ![file exists $report_dir/9_groute.congestion.rpt] } {
+  close [open $report_dir/9_groute.congestion.rpt w]
+}
+exec klayout -zz -r $flow_dir/picture.py -rd def_file=$build_dir/9_groute.def \
+  -rd lefs=[join [concat $tech_lef $cell_lef $sram_lefs] ,] -rd guides=$build_dir/9_groute.guide \
+  -rd markers=$report_dir/9_groute.congestion.rpt -rd out=$report_dir/9_groute.congestion.png
+
+puts [read [open $report_dir/9_groute.overflow.rpt]]
+puts "antenna nets after repair: $antenna_nets"
