@@ -49,5 +49,15 @@ Area is standard-cell area without fill, and overflow is the total of a scratch 
      - not run
      - not recorded
      - ``r003_lane_regions.rst``
+   * - R004
+     - 39e8fc8 (earlier routing stage)
+     - routed, GDS, whole sign-off run
+     - -0.122 (extracted)
+     - -0.122
+     - met at fast and slow
+     - 0
+     - router 0, KLayout DRC not finished
+     - 1,525,254 with macros
+     - ``r004_first_route.rst``
 
 The stream of the workload run is recorded in ``streams/``.
