@@ -56,7 +56,7 @@ Area is standard-cell area without fill, and overflow is the total of a scratch 
      - -0.122
      - met at fast and slow
      - 0
-     - router 0, KLayout DRC not finished
+     - router 0, KLayout DRC pass
      - 1,525,254 with macros
      - ``r004_first_route.rst``
 

@@ -34,7 +34,7 @@ Flow figures
 Sign-off on the first routed layout
 -----------------------------------
 
-Every check but two passed: lock, design, size, structure, bench, crossings, equiv, rtl, gatesim (20 of 21, the 21st being the stale pending row), placement, macros, grid, antenna, routing, power, ir (fed over the TopMetal1 block pins), lvs, parasitics, corners, constrained, exceptions, sdc, clocks, coverage, mutants and goals.
+Every check but two passed: drc (the kit's main and extra rules, 57 minutes, SRAMs as black boxes, density not checked), lock, design, size, structure, bench, crossings, equiv, rtl, gatesim (20 of 21, the 21st being the stale pending row), placement, macros, grid, antenna, routing, power, ir (fed over the TopMetal1 block pins), lvs, parasitics, corners, constrained, exceptions, sdc, clocks, coverage, mutants and goals.
 The failures in those checks were only the pending rows that no longer had anything under them.
 
 .. code-block:: text
@@ -49,7 +49,8 @@ The failures in those checks were only the pending rows that no longer had anyth
 - Two output pins of ``u_bank_a1`` drive more wire than the macro's Liberty allows (64 fF). The capture row of that bank was placed away from the macro's pin edge, and repair does not buffer a macro output by itself. The fix is a buffer at each such pin, or a placement of the capture rows against the pin edge.
 - One setup path misses by 0.122 ns at slow with extracted parasitics: the update shift from the frame-start copy of ``SOLVER_CTRL`` into a lane operand register. The flow's own timing at global route read +0.044 ns on the same design, so extraction is about 0.17 ns more pessimistic than the estimate there. The path is a static setting for the whole frame, and the fix belongs in the RTL (a register stage at the lane) or in repair margin, not in an exception.
 - The flow's second route (05:14, after changes to the routing stage) reads setup +0.172 ns and hold -0.005 ns on one core_clk endpoint at slow. It has not been judged by sign-off.
-- DRC had not finished when this record was written, and ``runs/signoff.csv`` has not been recorded.
+- ``runs/signoff.csv`` has not been recorded, so the record check stays open.
+- Figures of the run: power 42.3 mW in the workload, wire length 3.44 m, hold slack +0.021 ns, 29,563 timed endpoints.
 
 .. list-table::
    :header-rows: 1
@@ -67,5 +68,8 @@ The failures in those checks were only the pending rows that no longer had anyth
      - not run
      - 0
    * - LVS
+     - not run
+     - pass
+   * - KLayout DRC
      - not run
      - pass
