@@ -457,7 +457,7 @@ The SRAM clock pins join the register tree.
 Fanout is at most 8, the kit's Liberty limit.
 The leaves that clock ``SOLVER_CTRL`` and its frame-start copy each keep four free sinks within the fanout, slew and skew limits, for a later revision that adds four bits to both.
 
-Signal routing uses Metal1 to Metal5.
+Signal routing uses Metal2 to Metal5, with Metal1 left to the cells' own pins and rails.
 
 Verification
 ------------

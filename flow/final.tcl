@@ -29,14 +29,19 @@ write_verilog -remove_cells $fill_cells $build_dir/final.v
 
 # TIMING
 # Extraction comes after the outputs are written, since it drops the
-# router's patches from the database.
+# router's patches from the database. Each corner then gets sign-off's
+# factor on the nominal capacitance.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/final.spef
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+set applied 1.0
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  adjust_rc -cc_factor [expr { $factor / $applied }] -gndc_factor [expr { $factor / $applied }]
+  set applied $factor
+  write_spef $build_dir/final_$corner.spef
+  read_spef -corner $corner $build_dir/final_$corner.spef
 }
 
+# SLACK TABLE
 proc report_slack { file } {
   global clocks corners
   set channel [open $file w]

@@ -9,6 +9,25 @@ set block [ord::get_db_block]
 # Both sign-off modes hold scan_en constant, so its hold is not timed (see cts.tcl).
 set_false_path -hold -from [get_ports scan_en]
 
+# SIGN-OFF CORNERS
+# Sign-off extracts with nominal rules and takes 12% more capacitance at
+# slow and 12% less at fast. The platform's layer and wire values are set
+# again for each corner with the same factors, so that repair aims at the
+# corners that sign-off times.
+foreach line [split [read [open $platform_dir/setRC.tcl]] "\n"] {
+  if { ![regexp {^set_(layer|wire)_rc\s} $line] } {
+    continue
+  }
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set words [concat $line -corner $corner]
+    set index [lsearch -exact $words -capacitance]
+    if { $index >= 0 } {
+      lset words [incr index] [expr { [lindex $words $index] * $factor }]
+    }
+    {*}$words
+  }
+}
+
 # SLACK TABLE
 proc report_slack { file } {
   global clocks corners
@@ -70,10 +89,9 @@ if { $failed || $overflow != 0 } {
 # Electrical limits are repaired on the routed estimate, with a fifth of
 # margin on capacitance because one SRAM output came out 15% over its limit
 # once routed. Timing is repaired only within its margins, since every
-# change reroutes the nets it touches. Sign-off's slow corner takes 12% more
-# wire capacitance than the flow's nominal RC, which cost a path across the
-# strip 0.3 ns, so setup keeps 0.35 ns here.
-set setup_margin 0.35
+# change reroutes the nets it touches. Setup keeps 0.3 ns here because the
+# extracted wires read up to 0.2 ns slower than this estimate.
+set setup_margin 0.3
 set hold_margin 0.05
 estimate_parasitics -global_routing
 report_slack $report_dir/9_groute.before_repair.slack.rpt

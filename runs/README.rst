@@ -59,5 +59,15 @@ Area is standard-cell area without fill, and overflow is the total of a scratch 
      - router 0, KLayout DRC pass
      - 1,525,254 with macros
      - ``r004_first_route.rst``
+   * - R005
+     - this commit
+     - routed, GDS, sign-off timing, routing and antenna
+     - +0.341 (extracted)
+     - 0.000
+     - +0.028
+     - 0
+     - router 0; KLayout DRC not rerun
+     - not recorded
+     - ``r005_route_margins.rst``
 
 The stream of the workload run is recorded in ``streams/``.
