@@ -60,7 +60,7 @@ Area is standard-cell area without fill, and overflow is the total of a scratch 
      - 1,525,254 with macros
      - ``r004_first_route.rst``
    * - R005
-     - this commit
+     - e5cd46d
      - routed, GDS, sign-off timing, routing and antenna
      - +0.341 (extracted)
      - 0.000
