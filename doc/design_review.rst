@@ -104,7 +104,7 @@ A cover marked *planned* is not built yet.
      - The later revision adds eight flops on the register block's gates, but the frozen tree may already have eight sinks on those leaves.
      - moderate
      - The leaves that clock ``SOLVER_CTRL`` and its frame-start copy keep four free sinks each. The two are on separate gates in the RTL (``u_gate_solver`` and ``u_gate_frame`` in ``fce_regs``).
-     - clock tree check before freeze (*planned*, with the clock tree)
+     - ``flow/cts.tcl`` adds four flops to each leaf of the two gates in its check and stops the stage if one breaks fanout 8 or the slew bound (``8_cts.spare.rpt``, worst 0.178 ns at slow in run R005)
    * - R6
      - Moving the parameter bank to the south row at fewer lanes moves the same overflow to the other edge.
      - moderate
