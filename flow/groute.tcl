@@ -57,6 +57,59 @@ proc report_slack { file } {
   puts [read [open $file]]
 }
 
+# SRAM PIN DIODES
+# The SRAM abstracts carry no antenna areas, so check_antennas sees neither a
+# long wire into an SRAM input nor one from an SRAM output onto a gate. Each
+# such SRAM input and each gate that an SRAM output drives gets a diode of its
+# own beside it. Tied inputs are left out, because their nets are short.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes {}
+proc add_diode { net x y } {
+  global block diode_master diodes
+  set diode [odb::dbInst_create $block $diode_master sram_diode_[llength $diodes]]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  lappend diodes $diode
+}
+
+proc tied { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach sram [$block getInsts] {
+  if { ![[$sram getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [tied $net] } {
+      continue
+    }
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      add_diode $net $x $y
+    } elseif { [$iterm isOutputSignal] } {
+      foreach sink [$net getITerms] {
+        set cell [$sink getInst]
+        if { [$sink isInputSignal] && ![[$cell getMaster] isBlock] } {
+          lassign [$cell getLocation] x y
+          add_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+puts "SRAM pin diodes: [llength $diodes]"
+
 # GLOBAL ROUTE
 # Metal2 and Metal3 keep most of their tracks for the detailed router, which
 # slows down when they are crowded.
