@@ -104,7 +104,7 @@ reset-sim: $(BUILD)/1_synth.v
 	scripts/reset_sim.sh rtl
 	scripts/reset_sim.sh netlist $(BUILD)/1_synth.v
 
-test: model-test signoff-ci stream flow-ci sram-pins reset-sim targets early
+test: model-test signoff-ci stream flow-ci sram-pins reset-sim targets early antenna-selftest
 
 # CLOCK TREE, ROUTING AND GDS
 .PHONY: cts groute route final gds
@@ -125,3 +125,78 @@ $(eval $(call stage,final,$(BUILD)/final.odb,$(BUILD)/10_route.odb,flow/final.tc
   $(OPENROAD) flow/final.tcl))
 $(eval $(call stage,gds,$(BUILD)/final.gds,$(BUILD)/final.odb,flow/gds.py,\
   klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd out=$(BUILD)/final.gds))
+
+# HAND-OFF VIEWS
+# Each Liberty view is written in a session of its own corner.
+VIEWS := $(BUILD)/views
+.PHONY: views
+
+views: $(VIEWS)/fce.gds $(VIEWS)/fce.lef $(VIEWS)/fce_slow.lib $(VIEWS)/fce_fast.lib $(VIEWS)/fce.v \
+  $(VIEWS)/fce_slow.spef $(VIEWS)/fce_fast.spef $(VIEWS)/fce_func.sdc $(VIEWS)/fce_shift.sdc
+
+$(VIEWS)/fce_%.lib: $(BUILD)/final.odb flow/views.tcl flow/settings.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS) $(LOGS)
+	CORNER=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+$(VIEWS)/fce.lef: $(BUILD)/final.odb flow/views.tcl flow/settings.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS) $(LOGS)
+	$(OPENROAD) flow/views.tcl > $(LOGS)/views_lef.log 2>&1 || { tail -20 $(LOGS)/views_lef.log; exit 1; }
+
+$(VIEWS)/fce.gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/fce.v: $(BUILD)/final.odb
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/final.v $@
+
+$(VIEWS)/fce_%.spef: $(BUILD)/final.odb
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/final_$*.spef $@
+
+$(VIEWS)/fce_%.sdc: constraints/fce_%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# SIGN-OFF
+# The sign-off command judges the layout, then the project's own checks run on
+# the final database and netlist. Every check runs, and the target fails if any
+# of them failed. RECORD=--record renews runs/signoff.csv.
+SIGNOFF_JOBS ?= 6
+RECORD ?=
+.PHONY: signoff final-checks scan-flush-final reset-sim-final sram-pins-final targets-final antenna-strict antenna-selftest
+
+signoff: gds views
+	@status=0; \
+	signoff run signoff/fce.toml $(RECORD) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory -k final-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check failed, see above"; fi; \
+	exit $$status
+
+final-checks: scan-flush-final reset-sim-final sram-pins-final targets-final antenna-strict
+
+scan-flush-final: $(BUILD)/final.odb
+	SCAN_FLUSH_DIR=build/checks/flush_final scripts/scan_flush.sh $(BUILD)/final.odb $(BUILD)/reports/scan_chains.txt
+
+reset-sim-final: $(BUILD)/final.odb
+	RESET_SIM_DIR=build/checks/reset_sim/final scripts/reset_sim.sh netlist $(BUILD)/final.v
+
+sram-pins-final: $(BUILD)/final.odb
+	NETLIST=$(BUILD)/final.v $(OPENROAD) scripts/check_sram_pins.tcl
+
+targets-final: $(BUILD)/final.odb
+	ODB=$(BUILD)/final.odb $(OPENROAD) flow/check_targets.tcl
+
+antenna-strict: $(BUILD)/final.gds
+	scripts/antenna_strict.sh $(BUILD)/final.gds build/checks/antenna
+
+# The strict antenna check must fail on an inverter with a large plate on its input.
+antenna-selftest:
+	@mkdir -p build/checks/antenna_bad
+	klayout -b -r scripts/antenna_bad_gds.py -rd cells=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  -rd out=build/checks/antenna_bad/antenna_bad.gds
+	@scripts/antenna_strict.sh build/checks/antenna_bad/antenna_bad.gds build/checks/antenna_bad antenna_bad \
+	  > build/checks/antenna_bad/verdict.txt || true
+	@cat build/checks/antenna_bad/verdict.txt
+	@grep -q "^Ant.b_Metal1: [1-9]" build/checks/antenna_bad/verdict.txt && grep -q "^ANTENNA FAIL" build/checks/antenna_bad/verdict.txt \
+	  || { echo "antenna-selftest: the strict check did not fail the bad layout on Ant.b"; exit 1; }

@@ -90,5 +90,30 @@ Operation
 Power
 -----
 
-The static drop is budgeted at 3% per rail for this block.
-The sign-off analysis will feed the grid at the crossings of an assumed chip TopMetal2 grid with the block's TopMetal1 straps. Its pitch will be fixed with the power analysis.
+The block's supply pins are its TopMetal1 straps, 2.2 um wide and running north to south, with a ``VDD`` and a ``VSS`` strap in every 75.6 um.
+The static drop is budgeted at 3% per rail for this block, and the chip's own drop comes on top of it.
+
+We assume a chip grid on TopMetal2 with east-west straps that alternate between ``VDD`` and ``VSS`` 100 um apart, so that each net has a strap every 200 um.
+In block coordinates the first ``VDD`` strap lies at y = 100 um and the first ``VSS`` strap at y = 200 um.
+The sign-off analysis feeds each net at the crossings of its chip straps with its block straps, 176 points for ``VDD`` and 177 for ``VSS``.
+``scripts/power_sources.tcl`` writes these points into ``signoff/fce.toml``.
+A chip grid with a wider pitch must be checked again with the block's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst static drop
+     - limit
+     - run
+   * - ``VDD``
+     - 0.92 mV (0.08%)
+     - 3%
+     - R006
+   * - ``VSS``
+     - 1.15 mV (0.10%)
+     - 3%
+     - R006
+
+The drop is taken at 42.3 mW, the power of the workload at the typical corner.
+Current density in the straps and vias is not checked.

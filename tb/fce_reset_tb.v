@@ -87,6 +87,8 @@ module fce_reset_tb;
   // EDGE CHECKS
   // Each clock is made here, and the outputs of its domain are checked just before every
   // edge, once they have settled from the edge before.
+  // scan_out is not checked. In the stitched netlist it is the last flop of
+  // a chain, which may be a data register without a reset.
   task check_core;
     begin
       if (!core_rst_n && $realtime >= RESET_START + CLEAR_TIME) begin
@@ -96,8 +98,8 @@ module fce_reset_tb;
       end
       if (released) begin
         core_after = core_after + 1;
-        if ((^{meas_ready, est_valid, est_last, scan_out}) === 1'bx)
-          fail($sformatf("meas_ready %b est_valid %b est_last %b scan_out %b", meas_ready, est_valid, est_last, scan_out));
+        if ((^{meas_ready, est_valid, est_last}) === 1'bx)
+          fail($sformatf("meas_ready %b est_valid %b est_last %b", meas_ready, est_valid, est_last));
         if (est_valid === 1'b1 && (^est_data) === 1'bx)
           fail($sformatf("est_valid high with est_data %h", est_data));
       end
@@ -113,8 +115,8 @@ module fce_reset_tb;
       end
       if (released) begin
         cfg_after = cfg_after + 1;
-        if ((^{reg_ack, reg_err, scan_out}) === 1'bx)
-          fail($sformatf("reg_ack %b reg_err %b scan_out %b", reg_ack, reg_err, scan_out));
+        if ((^{reg_ack, reg_err}) === 1'bx)
+          fail($sformatf("reg_ack %b reg_err %b", reg_ack, reg_err));
         if (reg_ack === 1'b1 && (^reg_rdata) === 1'bx)
           fail($sformatf("reg_ack high with reg_rdata %h", reg_rdata));
       end
