@@ -1,6 +1,7 @@
 {
   "top": "fce",
   "files": [
+    "rtl/fce_arith.sv",
     "rtl/fce_sync.sv",
     "rtl/fce_reset_sync.sv",
     "rtl/fce_clock_gate.sv",

@@ -31,28 +31,13 @@ module fce_lane (
   output logic [14:0] current_read
 );
 
+  import fce_arith::*;
+
   // The tree drops the sign extension of every partial product, so each product leaves it
   // raised by BIAS (2^16 * 21845) with no bit above bit 31. The accumulator starts at minus
   // four BIAS, which is exact for the four chunks of an update. A right-hand side pass takes
   // 64 products, and the drain takes the other 60 BIAS off, so the start needs no mode select.
-  localparam logic signed [63:0] BIAS = 64'sd1431633920;
   localparam logic [39:0] START = 40'(-4 * BIAS);
-
-  function automatic logic [63:0] compress_product(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
-    logic [31:0] sum;
-    logic [31:0] carry;
-    sum = a ^ b ^ c;
-    carry = {(a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]), 1'b0};
-    return {carry, sum};
-  endfunction
-
-  function automatic logic [79:0] compress(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c);
-    logic [39:0] sum;
-    logic [39:0] carry;
-    sum = a ^ b ^ c;
-    carry = {(a[38:0] & b[38:0]) | (a[38:0] & c[38:0]) | (b[38:0] & c[38:0]), 1'b0};
-    return {carry, sum};
-  endfunction
 
   // CURRENTS
   // One gate per current, so a write needs no hold multiplexer and a current is clocked

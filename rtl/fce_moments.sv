@@ -23,44 +23,14 @@ module fce_moments (
   output logic        word_last
 );
 
+  import fce_arith::*;
+
   localparam int FILAMENTS = 48;
   localparam int LANES = 12;
   localparam int BUFFER_DEPTH = 4;
 
   // Each product leaves the tree raised by BIAS, and every sum takes one product a filament
-  localparam logic signed [63:0] BIAS = 64'sd1431633920;
   localparam logic [39:0] START = 40'(-64'(FILAMENTS) * BIAS);
-
-  function automatic logic [79:0] compress(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c);
-    logic [39:0] sum;
-    logic [39:0] carry;
-    sum = a ^ b ^ c;
-    carry = {(a[38:0] & b[38:0]) | (a[38:0] & c[38:0]) | (b[38:0] & c[38:0]), 1'b0};
-    return {carry, sum};
-  endfunction
-
-  // Kogge-Stone carry-propagate adder, so the add is six prefix levels deep whatever the mapper does
-  function automatic logic [39:0] add(input logic [39:0] a, input logic [39:0] b);
-    logic [39:0] carry_generate;
-    logic [39:0] carry_propagate;
-    carry_generate = a & b;
-    carry_propagate = a ^ b;
-    for (int span = 1; span < 40; span = span * 2) begin
-      for (int i = 39; i >= span; i--) begin
-        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i-span]);
-        carry_propagate[i] = carry_propagate[i] & carry_propagate[i-span];
-      end
-    end
-    return a ^ b ^ {carry_generate[38:0], 1'b0};
-  endfunction
-
-  function automatic logic [63:0] compress_product(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
-    logic [31:0] sum;
-    logic [31:0] carry;
-    sum = a ^ b ^ c;
-    carry = {(a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]), 1'b0};
-    return {carry, sum};
-  endfunction
 
   // Radix-4 Booth product in carry-save form, raised by BIAS, the same scheme as the lanes
   function automatic logic [63:0] multiply(input logic [15:0] multiplier, input logic [15:0] multiplicand);

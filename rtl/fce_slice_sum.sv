@@ -7,13 +7,7 @@ module fce_slice_sum (
   output logic [39:0]      slice_carry
 );
 
-  function automatic logic [79:0] compress(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c);
-    logic [39:0] sum;
-    logic [39:0] carry;
-    sum = a ^ b ^ c;
-    carry = {(a[38:0] & b[38:0]) | (a[38:0] & c[38:0]) | (b[38:0] & c[38:0]), 1'b0};
-    return {carry, sum};
-  endfunction
+  import fce_arith::*;
 
   // 8:2 REDUCTION
   logic [1:0][39:0] level1_sum;

@@ -51,36 +51,14 @@ module fce_solver #(
   output logic [14:0]            current_read
 );
 
+  import fce_arith::*;
+
   localparam int FILAMENTS = 48;
   localparam int SWEEPS = 6;
 
   // A lane starts at minus four BIAS, and a right-hand side pass adds 64 products that are
   // each raised by BIAS, so the drain takes the other 60 off
-  localparam logic signed [63:0] BIAS = 64'sd1431633920;
   localparam logic [39:0] DRAIN_OFFSET = 40'(-60 * BIAS);
-
-  function automatic logic [79:0] compress(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c);
-    logic [39:0] sum;
-    logic [39:0] carry;
-    sum = a ^ b ^ c;
-    carry = {(a[38:0] & b[38:0]) | (a[38:0] & c[38:0]) | (b[38:0] & c[38:0]), 1'b0};
-    return {carry, sum};
-  endfunction
-
-  // Kogge-Stone carry-propagate adder, so the add is six prefix levels deep whatever the mapper does
-  function automatic logic [39:0] add(input logic [39:0] a, input logic [39:0] b);
-    logic [39:0] carry_generate;
-    logic [39:0] carry_propagate;
-    carry_generate = a & b;
-    carry_propagate = a ^ b;
-    for (int span = 1; span < 40; span = span * 2) begin
-      for (int i = 39; i >= span; i--) begin
-        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i-span]);
-        carry_propagate[i] = carry_propagate[i] & carry_propagate[i-span];
-      end
-    end
-    return a ^ b ^ {carry_generate[38:0], 1'b0};
-  endfunction
 
   // UPDATE SEQUENCE
   // An update reads its four chunks on four cycles, and the chunk that holds x(i-1) goes
