@@ -25,7 +25,8 @@ module fce_reset_tb;
   logic        meas_last  = 1'b0;
   logic [15:0] meas_data  = 16'h0;
   logic        est_valid;
-  logic        est_ready  = 1'b1;
+  // Held low, so that only the reset can clear the estimate port registers
+  logic        est_ready  = 1'b0;
   logic        est_last;
   logic [31:0] est_data;
 
