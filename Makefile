@@ -200,3 +200,4 @@ antenna-selftest:
 	@cat build/checks/antenna_bad/verdict.txt
 	@grep -q "^Ant.b_Metal1: [1-9]" build/checks/antenna_bad/verdict.txt && grep -q "^ANTENNA FAIL" build/checks/antenna_bad/verdict.txt \
 	  || { echo "antenna-selftest: the strict check did not fail the bad layout on Ant.b"; exit 1; }
+	@echo "antenna-selftest: the strict check failed the bad layout, as it must"

@@ -107,11 +107,11 @@ A chip grid with a wider pitch must be checked again with the block's figures.
      - limit
      - run
    * - ``VDD``
-     - 0.92 mV (0.08%)
+     - 0.91 mV (0.08%)
      - 3%
      - R006
    * - ``VSS``
-     - 1.15 mV (0.10%)
+     - 1.17 mV (0.10%)
      - 3%
      - R006
 

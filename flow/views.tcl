@@ -26,7 +26,7 @@ read_db $build_dir/final.odb
 # The functional constraints are read without the port driving cell, which
 # write_timing_model would otherwise add into every arc from an input.
 set ::clock_tree_built 1
-set sdc_file $view_dir/fce_func_view.sdc
+set sdc_file $build_dir/fce_func_view.sdc
 set channel [open $sdc_file w]
 foreach line [split [read [open [lindex $sdc_files 0]]] "\n"] {
   if { ![string match set_driving_cell* $line] } {

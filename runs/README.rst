@@ -69,5 +69,15 @@ Area is standard-cell area without fill, and overflow is the total of a scratch 
      - router 0; KLayout DRC not rerun
      - not recorded
      - ``r005_route_margins.rst``
+   * - R006
+     - ebf1878 (layout), 6f5fa96 (sign-off), clean clone
+     - routed, GDS, whole sign-off run with the record
+     - +0.357 (extracted)
+     - 0.000
+     - +0.030
+     - 0
+     - router 0, KLayout DRC pass
+     - 922,376 without macros
+     - ``r006_signoff.rst``
 
 The stream of the workload run is recorded in ``streams/``.

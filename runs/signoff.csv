@@ -1,0 +1,15 @@
+name,figure,value
+fce,bench_latency_cycles,1505
+fce,cell_area_um2,922376
+fce,core_area_um2,2.72417e+06
+fce,die_area_um2,2.81676e+06
+fce,excepted_endpoints,2962
+fce,exceptions,20
+fce,hold_slack_ns,0.029869
+fce,max_delays_ns,47.299
+fce,period_ns,7.299
+fce,power_mw,42.2895
+fce,setup_slack_ns,0.356705
+fce,synth_cells,91246
+fce,timed_endpoints,29563
+fce,wire_length_um,3.4439e+06
