@@ -71,7 +71,7 @@ Area is standard-cell area without fill, and overflow is the total of a scratch 
      - ``r005_route_margins.rst``
    * - R006
      - ebf1878 (layout), 6f5fa96 (sign-off), clean clone
-     - routed, GDS, whole sign-off run with the record
+     - routed, GDS, whole sign-off run with the record, SIGNOFF PASS at 547633c
      - +0.357 (extracted)
      - 0.000
      - +0.030

@@ -110,4 +110,9 @@ Its record check still failed on one item, because ``signoff/pending`` still hel
            fail pending/*: nothing fails under the pending row fce:record: remove the row
    SIGNOFF FAIL fce (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
-The row was then removed. DRC noted that it did not check density, which the chip's fill must meet.
+The row was then removed, and a third whole run at commit 547633c, in the project checkout, signed the block off::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS fce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+DRC noted in each run that it did not check density, which the chip's fill must meet.
