@@ -70,3 +70,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 1600
+
+# OUTLINE
+# The 4:1 strip that 52% starting utilization gives the netlist frozen at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+min = 2800000
+max = 2830000
