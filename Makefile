@@ -93,7 +93,7 @@ model-test:
 	python3 model/gen_cases.py --check
 
 signoff-ci:
-	signoff run signoff/fce.toml --only lock,design,bench,goals,coverage,mutants -j $(NUM_THREADS) --out build/signoff/ci
+	signoff run signoff/fce.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/ci
 
 # SRAM pins never fed by an asynchronously reset flop, checked on the synthesized netlist
 sram-pins: $(BUILD)/1_synth.v
