@@ -164,7 +164,8 @@ $(VIEWS)/fce_%.sdc: constraints/fce_%.sdc
 # of them failed. RECORD=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 RECORD ?=
-.PHONY: signoff final-checks scan-flush-final reset-sim-final sram-pins-final targets-final antenna-strict antenna-selftest
+.PHONY: signoff final-checks scan-flush-final reset-sim-final sram-pins-final targets-final antenna-strict antenna-selftest \
+  current-density current-density-selftest
 
 signoff: gds views
 	@status=0; \
@@ -173,7 +174,8 @@ signoff: gds views
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed, see above"; fi; \
 	exit $$status
 
-final-checks: scan-flush-final reset-sim-final sram-pins-final targets-final antenna-strict
+final-checks: scan-flush-final reset-sim-final sram-pins-final targets-final antenna-strict \
+  current-density current-density-selftest
 
 scan-flush-final: $(BUILD)/final.odb
 	SCAN_FLUSH_DIR=build/checks/flush_final scripts/scan_flush.sh $(BUILD)/final.odb $(BUILD)/reports/scan_chains.txt
@@ -201,3 +203,30 @@ antenna-selftest:
 	@grep -q "^Ant.b_Metal1: [1-9]" build/checks/antenna_bad/verdict.txt && grep -q "^ANTENNA FAIL" build/checks/antenna_bad/verdict.txt \
 	  || { echo "antenna-selftest: the strict check did not fail the bad layout on Ant.b"; exit 1; }
 	@echo "antenna-selftest: the strict check failed the bad layout, as it must"
+
+# GRID CURRENT DENSITY
+# Every rail, strap and via of the grid against the technology LEF's DC limit,
+# from the per-edge currents of the sign-off IR run. The solve occupies at most
+# 1,505 of 2,740 cycles of a frame, and the peak factor of 4 covers that and
+# every lane and SRAM switching in the same cycles.
+PEAK_FACTOR ?= 4
+IR_DIR ?= build/signoff/full/ir
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CURRENT_DENSITY = openroad -python -exit scripts/check_current_density.py --odb $(BUILD)/final.odb --tech-lef $(TECH_LEF) \
+  --peak-factor $(PEAK_FACTOR)
+
+current-density: $(BUILD)/final.odb
+	@mkdir -p build/checks/current
+	$(CURRENT_DENSITY) --currents VDD=$(IR_DIR)/VDD.current.csv VSS=$(IR_DIR)/VSS.current.csv \
+	  --report build/checks/current/report.txt
+
+# The check must fail when one Metal1 rail segment carries 2 mA.
+current-density-selftest: $(BUILD)/final.odb
+	@mkdir -p build/checks/current_bad
+	python3 scripts/current_density_bad.py $(IR_DIR)/VDD.current.csv build/checks/current_bad/VDD.current.csv
+	@$(CURRENT_DENSITY) --currents VDD=build/checks/current_bad/VDD.current.csv VSS=$(IR_DIR)/VSS.current.csv \
+	  --report build/checks/current_bad/report.txt > build/checks/current_bad/verdict.txt 2>&1 || true
+	@tail -3 build/checks/current_bad/verdict.txt
+	@grep -q "^CURRENT DENSITY FAIL" build/checks/current_bad/verdict.txt \
+	  || { echo "current-density-selftest: the check did not fail the overloaded rail"; exit 1; }
+	@echo "current-density-selftest: the check failed the overloaded rail, as it must"

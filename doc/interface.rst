@@ -216,7 +216,7 @@ Every register is in the core domain and is cleared by a core reset.
    * - 0x01
      - ``SOLVER_CTRL``
      - read, write
-     - ``[3:0]`` update shift, ``[7:4]`` right-hand side shift, ``[11:8]`` reserved (read 0, writes ignored), ``[15:12]`` moment shift; bits 31:16 read 0
+     - ``[3:0]`` update shift, ``[7:4]`` right-hand side shift, ``[11:8]`` reserved in ``fce`` (read 0, writes ignored) and ``LEAVE_K`` in ``fce_eco``, ``[15:12]`` moment shift; bits 31:16 read 0
      - 0
    * - 0x02
      - ``STATUS``
@@ -275,6 +275,10 @@ Every register is in the core domain and is cleared by a core reset.
 The word number in ``BANK_ADDR`` wraps from 255 to 0 and never changes the bank.
 The parameter bank is 32 bits wide: a commit writes ``BANK_WDATA_LO`` and ignores the high half, and its high half reads as 0.
 The register changes by a write to ``SOLVER_CTRL`` and ``CTRL`` take effect for the next frame: the block copies both when it takes a frame's first word.
+
+The two revisions have the same ports, pins and timing budgets, and differ only in ``SOLVER_CTRL[11:8]``.
+In ``fce_eco`` the field is ``LEAVE_K``: it is reset to 0, reads back as written, is copied at a frame's first word like the other fields, and holds a filament at zero until its proposed current reaches ``2^LEAVE_K`` LSBs (``plan.rst``, Second revision).
+With ``LEAVE_K`` = 0 the second revision gives the base's estimate stream cycle for cycle.
 
 Errors
 ~~~~~~

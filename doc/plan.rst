@@ -10,6 +10,9 @@ This document is the specification.
 The ports, registers and the outcome of every conflict at the ports are in ``interface.rst``.
 The integration notes are in ``integration.rst``, and the review of this plan is in ``design_review.rst``.
 
+The RTL of the base revision is frozen at commit 423616d.
+A later change to it needs a reason from a report, a review or a failing test, which its commit message and the README name.
+
 Function
 --------
 
@@ -39,7 +42,8 @@ The shifts come from ``SOLVER_CTRL`` (``interface.rst``), as copied at the start
      - ``SOLVER_CTRL[15:12]``
      - weighted moments
 
-``SOLVER_CTRL[11:8]`` is reserved and reads as zero in this revision.
+``SOLVER_CTRL[11:8]`` is reserved and reads as zero in the base revision ``fce``.
+The second revision, ``fce_eco``, uses it as ``LEAVE_K`` (see Second revision).
 
 Samples
 ~~~~~~~
@@ -338,6 +342,44 @@ Units
 
 The lane count is the parameter ``LANES``, 12 in this design.
 
+Size
+~~~~
+
+The requirements give about 34,000 cells as an estimate for 12 lanes.
+That estimate holds for the area-oriented mapping, but the clock needs the delay-oriented one, and we correct the planned size to what the design is.
+All figures are for the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - run
+   * - synthesis, ABC's area script
+     - 34,953, with S3 a ripple chain of 6.5 ns against its 5.2 ns budget
+     - R002
+   * - synthesis, delay script in use (``map -B 0.9``), without ABC's buffers
+     - 44,413, of which 6,107 flops and 80 clock gates
+     - R002
+   * - same, as the sign-off size check counts it (``synth_cells``, with ABC's buffers)
+     - 91,246, against the check's bound of 102,000
+     - R002, R006
+   * - placed and routed, with scan, the clock tree, repair buffers and 968 diodes
+     - 60,417
+     - R006
+
+The area mapping builds the S3 adder as a ripple chain, 1.3 ns over its budget in the four-cycle loop.
+The delay mapping keeps it a prefix tree, at 9,460 more cells.
+The 46,833 buffers that ABC adds are removed at the floorplan, and the repair steps then insert what the placed design needs.
+Every cell serves the function, and we neither pad nor cut logic to meet the estimate.
+
+We keep ``LANES`` at 12.
+At 8 lanes the design would come near 34,000 cells, but three things would change:
+
+- The bank word layout would change. Eight coefficients a cycle fill two 64-bit banks, and six passes of 64 response words (or six words for each normal row) no longer fit a 256-word macro, so the passes would be spread over all three banks of each kind and the fixed field-to-lane wiring would no longer hold.
+- An update would take six cycles, with six right-hand side passes, so every solver stage and the sequencer would be rebuilt for a six-cycle recurrence.
+- The latency would be about 2,220 cycles against the 2,300-cycle bound that the requirements give for 8 lanes, which leaves about 80 cycles of margin, and is above the 1,600-cycle goal of the sign-off limits.
+
 Clocks and resets
 -----------------
 
@@ -449,6 +491,47 @@ Metal1 rails follow the rows, TopMetal1 straps run north to south over the whole
 The block's supply pins are on TopMetal1, and nothing is drawn on TopMetal2, which belongs to the chip.
 The static drop is held to 3% per rail, fed at the crossings of an assumed chip TopMetal2 grid whose pitch ``integration.rst`` states.
 
+The grid is sized from the workload's current.
+At 42.29 mW and 1.2 V each net carries 35.2 mA (run R006), about 12.9 mA per mm2 of core.
+A Metal1 rail is shared by two rows of 3.78 um, so it collects about 49 nA per um of its length, and each rail segment between two straps of its net drains to both ends.
+For the current density we apply a peak factor of 4 to the workload's average, because the solve occupies at most 1,505 of the 2,740 cycles of a frame and the lanes and SRAMs can switch together within it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - what sets it
+     - bound
+     - chosen
+   * - TopMetal1 strap pitch, per net
+     - Metal1 rail at 1 mA/um, 0.44 um wide, peak factor 4, at the worst local current (28 times the average, beside the clock trunk's ``sg13g2_buf_16`` cells)
+     - at most 160 um
+     - 75.6 um
+   * - same
+     - 3% (36 mV) drop along a Metal1 rail at that worst local current (0.307 ohm/um, drop ``i P^2 / 8``)
+     - at most 830 um
+     - 75.6 um
+   * - TopMetal1 strap width
+     - two TopVia1 cuts across the strap (2 x 0.42 um cuts, 0.42 um space, 0.42 um enclosure)
+     - at least 2.1 um
+     - 2.2 um
+   * - same
+     - one TopVia2 cut of the chip's grid (0.9 um, 0.5 um enclosure)
+     - at least 1.9 um
+     - 2.2 um
+   * - same
+     - 3% drop along a strap fed every 200 um (0.98 uA per um of strap, 0.021 ohm/sq), and 15 mA/um at peak factor 4
+     - under 0.1 um
+     - 2.2 um
+
+The rail's current density is the binding rule, so we take the strap pitch at less than half of its bound.
+A hotspot twice as strong as the trunk's then stays within the limit, and the via stacks at the straps cost about 2.9% of the Metal2 to Metal4 tracks of each net.
+The width is set by the vias and not by the current, since a strap carries at most 0.33 mA at the workload's average (run R006).
+
+The measured figures are checked by ``make current-density`` on every rail, strap, stack and SRAM connection, from the per-edge currents of the sign-off IR run at a peak factor of 4.
+On R006 the largest ratio to the limit is 0.477, on a Metal1 rail beside the clock trunk at (1647.55, 423.36), and the stacks reach 0.070 (Via1 to Via4, five cuts) and 0.050 (TopVia1, two cuts).
+The drop is 1.17 mV (0.10%), well within 3%, because the rails are short and the chip feeds every strap every 200 um.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -458,6 +541,51 @@ Fanout is at most 8, the kit's Liberty limit.
 The leaves that clock ``SOLVER_CTRL`` and its frame-start copy each keep four free sinks within the fanout, slew and skew limits, for a later revision that adds four bits to both.
 
 Signal routing uses Metal2 to Metal5, with Metal1 left to the cells' own pins and rails.
+
+Second revision
+---------------
+
+The second revision, ``fce_eco``, is the base with one change to the solver, taken as an ECO on the base's signed-off layout.
+It stops filaments chattering at the plasma edge, where a filament that the constraint holds at zero would otherwise leave it for a few LSBs in one sweep and return in the next.
+Both revisions ship, and with ``LEAVE_K`` = 0 the second behaves exactly as the base.
+
+Settings
+~~~~~~~~
+
+``SOLVER_CTRL[11:8]`` becomes ``LEAVE_K``, read and write, reset to 0.
+It reads back as written, and it is copied with the rest of ``SOLVER_CTRL`` when the frame's first word is taken, so a frame uses one value of ``LEAVE_K`` throughout and a write takes effect from the next frame.
+
+Update rule
+~~~~~~~~~~~
+
+Update ``i`` computes ``acc(i)`` and ``proposed(i)`` as in the base.
+With ``x(i)`` the value before the update:
+
+.. code-block:: text
+
+   x(i) = 0                                    if x(i) = 0 and proposed(i) < 2^LEAVE_K
+   x(i) = min(max(proposed(i), 0), 32767)      otherwise
+
+- The comparison uses ``proposed(i)`` before the upper clamp, as a signed value of up to 40 bits.
+- ``LEAVE_K`` = 0 gives the base rule, since a filament at zero with ``proposed(i) < 1`` is clamped to zero anyway.
+- ``LEAVE_K`` = 15 lets a filament leave zero only when ``proposed(i)`` is at least 32,768, and it then takes the clamped value 32,767.
+- A filament above zero is not held. It follows the base rule, and may fall to any value, zero included. Once at zero it is held from its next update on.
+- The value before the update is the one that the last update of the same filament left, or, in the first sweep, the warm-start value. A filament that the last frame left at zero, and every filament after a core reset, is held from its first update of the frame.
+- A frame that is discarded leaves the currents as they were, as in the base.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The old ``x(i)`` reaches the solver off the loop and is registered there as the shifted term ``old_term`` (see Solver loop), so its zero test runs in parallel with S3 and is ready when S4 starts.
+S4 then tests whether the shifted sum reaches ``2^LEAVE_K``.
+The bits of the sum above bit 14 already form the overflow test, so the compare is the OR of that test with the bits of the 15-bit proposed value at and above ``LEAVE_K``, a 15-bit mask beside the shifter.
+When the old current is zero and the sum does not reach the threshold, the solver output is forced to zero ahead of the broadcast, one gate level on the S4 path.
+
+The register block holds ``LEAVE_K`` in four flops beside the other ``SOLVER_CTRL`` fields on the gate ``u_gate_solver``, and its frame-start copy in four flops on ``u_gate_frame``.
+These eight flops go on the free sinks that the base's clock tree kept on those gates' leaves, and into the existing scan chains.
+No other register is added, and the clock tree, macros, pins and power grid stay as in the base.
+
+The ECO adds the new cells, and may move or resize at most 200 of the base's cells.
 
 Verification
 ------------
