@@ -30,13 +30,12 @@ write_verilog -remove_cells $fill_cells $build_dir/final.v
 # TIMING
 # Extraction comes after the outputs are written, since it drops the
 # router's patches from the database. Each corner then gets sign-off's
-# factor on the nominal capacitance.
+# factor on the nominal capacitance. adjust_rc scales the extracted values,
+# not the last adjusted ones, so each factor is given as it is.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-set applied 1.0
 foreach {corner factor} {slow 1.12 fast 0.88} {
-  adjust_rc -cc_factor [expr { $factor / $applied }] -gndc_factor [expr { $factor / $applied }]
-  set applied $factor
+  adjust_rc -cc_factor $factor -gndc_factor $factor
   write_spef $build_dir/final_$corner.spef
   read_spef -corner $corner $build_dir/final_$corner.spef
 }

@@ -1,5 +1,9 @@
 # PATHS
+# DESIGN selects the revision: fce is the base, fce_eco the second revision.
 set design fce
+if { [info exists ::env(DESIGN)] } {
+  set design $::env(DESIGN)
+}
 set flow_dir [file dirname [file normalize [info script]]]
 set root_dir [file dirname $flow_dir]
 set build_dir $root_dir/build/$design
@@ -42,6 +46,18 @@ set corner_libs(fast) [concat \
   $cell_ref/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   [lmap master $sram_masters { string cat $sram_ref/lib/${master}_fast_1p32V_m55C.lib }]]
 set synth_lib [lindex $corner_libs(slow) 0]
+
+# The reports on the final database time with the platform's Liberty, as
+# sign-off does. It reads about 0.15 ns faster at slow than the kit's, which
+# the flow keeps as margin.
+set report_libs(slow) [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform_dir/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $sram_ref/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+set report_libs(fast) [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform_dir/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $sram_ref/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]
 
 # CELLS
 # sg13g2_slgcp_1 is left usable because the clock-gate wrapper instantiates it.
