@@ -165,7 +165,7 @@ $(VIEWS)/fce_%.sdc: constraints/fce_%.sdc
 SIGNOFF_JOBS ?= 6
 RECORD ?=
 .PHONY: signoff final-checks scan-flush-final reset-sim-final sram-pins-final targets-final antenna-strict antenna-selftest \
-  current-density current-density-selftest
+  current-density current-density-selftest clock-report spare-sinks spare-sinks-selftest final-paths pictures
 
 signoff: gds views
 	@status=0; \
@@ -175,7 +175,7 @@ signoff: gds views
 	exit $$status
 
 final-checks: scan-flush-final reset-sim-final sram-pins-final targets-final antenna-strict \
-  current-density current-density-selftest
+  current-density current-density-selftest clock-report spare-sinks spare-sinks-selftest final-paths pictures
 
 scan-flush-final: $(BUILD)/final.odb
 	SCAN_FLUSH_DIR=build/checks/flush_final scripts/scan_flush.sh $(BUILD)/final.odb $(BUILD)/reports/scan_chains.txt
@@ -230,3 +230,62 @@ current-density-selftest: $(BUILD)/final.odb
 	@grep -q "^CURRENT DENSITY FAIL" build/checks/current_bad/verdict.txt \
 	  || { echo "current-density-selftest: the check did not fail the overloaded rail"; exit 1; }
 	@echo "current-density-selftest: the check failed the overloaded rail, as it must"
+
+# PICTURES
+# The routed layout with the macros named, and the final placement coloured by
+# unit. doc/layout.png and doc/unit_map.png are copies from the signed-off run.
+.PHONY: pictures
+
+pictures: $(BUILD)/reports/final_layout.png $(BUILD)/reports/unit_map.png
+
+$(BUILD)/reports/final_layout.png: $(BUILD)/final.odb scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/final.def -rd out=$@
+
+$(BUILD)/reports/unit_map.txt: $(BUILD)/final.odb scripts/unit_assign.py
+	openroad -threads $(NUM_THREADS) -python -exit scripts/unit_assign.py $(BUILD)/final.odb $(BUILD)/reports/unit_cells.txt $@
+
+$(BUILD)/reports/unit_map.png: $(BUILD)/reports/unit_map.txt scripts/unit_map.py
+	klayout -zz -r scripts/unit_map.py -rd cells_file=$(BUILD)/reports/unit_cells.txt -rd out=$@
+
+# CLOCK FIGURES AND SPARE SINKS
+# Insertion delay, skew and slew of both clocks at each corner and mode, one
+# session each, and the room left on the leaves of SOLVER_CTRL and its
+# frame-start copy. Each added flop is allowed 2 fF of wire, about 10 um.
+SPARE_WIRE_FF ?= 2.0
+.PHONY: clock-report spare-sinks spare-sinks-selftest final-paths
+
+clock-report: $(BUILD)/final.odb
+	CLOCK_REPORT_DIR=$(BUILD)/reports/clock scripts/clock_report.sh
+
+spare-sinks: $(BUILD)/final.odb
+	@status=0; for corner in slow fast; do \
+	  SPARE_WIRE_FF=$(SPARE_WIRE_FF) CORNER=$$corner $(OPENROAD) scripts/check_spare_sinks.tcl || status=1; \
+	done; exit $$status
+
+# The check must fail a leaf that already carries the four added flops.
+spare-sinks-selftest: $(BUILD)/final.odb
+	@mkdir -p build/checks/spare_bad
+	BAD_ODB=build/checks/spare_bad/final_bad.odb $(OPENROAD) scripts/spare_sinks_bad_db.tcl
+	@ODB=build/checks/spare_bad/final_bad.odb CORNER=slow $(OPENROAD) scripts/check_spare_sinks.tcl \
+	  > build/checks/spare_bad/verdict.txt 2>&1 || true
+	@grep -E "FAIL|PASS|Error" build/checks/spare_bad/verdict.txt
+	@grep -q "FAIL fanout" build/checks/spare_bad/verdict.txt && grep -q "^FAIL:" build/checks/spare_bad/verdict.txt \
+	  || { echo "spare-sinks-selftest: the check did not fail the full leaf"; exit 1; }
+	@echo "spare-sinks-selftest: the check failed the full leaf, as it must"
+
+# Loop stages and the worst paths of each mode, from the extracted database
+final-paths: $(BUILD)/final.odb
+	scripts/final_paths.sh
+
+# SECOND REVISION SOURCES
+# The RTL and testbench of fce_eco are the frozen base's with the patches in
+# eco/ applied, in a copy. rsync -c keeps the dates of unchanged files.
+ECO_SRC := build/eco/src
+.PHONY: eco-src
+
+eco-src:
+	@rm -rf build/eco/patched && mkdir -p build/eco/patched $(ECO_SRC)
+	@cp -r rtl tb build/eco/patched/
+	@for patch in eco/*.patch; do patch -s -p1 -d build/eco/patched < $$patch || exit 1; done
+	@rsync -rc --delete build/eco/patched/ $(ECO_SRC)/
+	@echo "eco-src: $(ECO_SRC) holds rtl/ and tb/ with $$(ls eco/*.patch | tr '\n' ' ')"
