@@ -577,8 +577,8 @@ Implementation
 ~~~~~~~~~~~~~~
 
 The old ``x(i)`` reaches the solver off the loop and is registered there as the shifted term ``old_term`` (see Solver loop), so its zero test runs in parallel with S3 and is ready when S4 starts.
-S4 then tests whether the shifted sum reaches ``2^LEAVE_K``.
-The bits of the sum above bit 14 already form the overflow test, so the compare is the OR of that test with the bits of the 15-bit proposed value at and above ``LEAVE_K``, a 15-bit mask beside the shifter.
+S4 then tests whether the shifted sum reaches ``2^LEAVE_K``, which holds exactly when the unshifted sum reaches ``2^(LEAVE_K + UPDATE_SHIFT)``.
+The compare is therefore a mask of the 39 magnitude bits of ``acc(i)``, decoded from the two frame settings, and an OR, and it runs beside the shifter rather than after it.
 When the old current is zero and the sum does not reach the threshold, the solver output is forced to zero ahead of the broadcast, one gate level on the S4 path.
 
 The register block holds ``LEAVE_K`` in four flops beside the other ``SOLVER_CTRL`` fields on the gate ``u_gate_solver``, and its frame-start copy in four flops on ``u_gate_frame``.
