@@ -78,7 +78,8 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/fce_func.sdc"
+      "constraints/fce_func.sdc",
+      "constraints/fce_eco_func.sdc"
     ]
   },
   "goal": {

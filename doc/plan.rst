@@ -478,6 +478,21 @@ The core is sized from the first synthesis at 52% utilization, measured after th
           | moments, out |              |                  |                  |
    south  | est pins     | A0           | A1               | A2               |
 
+The unit map below colours each cell of the final placement by its unit (``make pictures``, from ``scripts/unit_assign.py`` and ``scripts/unit_map.py``).
+Cells named in the RTL take their unit from the name, and the cells that synthesis and repair created take the unit of most of their loads, then of their drivers.
+
+.. image:: unit_map.png
+   :width: 100%
+
+The map follows the data flow in most of the strip.
+The port, register block, sequencer, intake, moments and output sit at the west end under ``u_bank_p`` and the west half of the first bank pair.
+Lanes 0 to 3 stand between the first bank pair and the solver, lanes 4 to 7 under the second pair, and lanes 8 to 11 under the third, each slice reducer among its lanes, and the solver is a band under ``u_bank_g1`` from x = 1,140 to 2,160 um (10th to 90th percentile).
+
+Two units spread against the flow:
+
+- The 60 current registers of each of lanes 8 to 11 are placed near the solver, about 700 um west of the rest of their lane (lane 11's 10th percentile is at x = 2,130 um against a mean of 2,960 um). They are written by the solver's broadcast and read by the solver's port, and only the lane's operand register reads them locally, so the placer shortens the loop's wires at the cost of the operand path, which is not on the loop. The paths from the current registers have at least 3.4 ns of setup slack at slow in R006 (3.44 ns from lane 8's to its operand register, 3.88 ns for lane 11), and the broadcast 1.8 ns, so the spread costs wire and power but no timing. Fences for the current registers at their lanes would bring them back, at the cost of a longer broadcast in S4.
+- The register block and sequencer lie west of the solver, so the frame settings travel about 950 um to the S4 shifter. This is the worst setup path of the design, +0.357 ns at slow in R006 (``u_regs.frame_solver_fields[3]_reg`` to a lane operand register). A copy of the settings at the solver would shorten it, which the frozen RTL does not have.
+
 The north row needs 2,860 um (three 784.48 um banks, one 416.64 um bank and three 30 um channels).
 At 12 lanes the core is wider than that.
 At fewer lanes the core can be narrower than the row, and moving ``u_bank_p`` to the south row does not help, since that row then needs the same width.
@@ -540,6 +555,40 @@ The SRAM clock pins join the register tree.
 Fanout is at most 8, the kit's Liberty limit.
 The leaves that clock ``SOLVER_CTRL`` and its frame-start copy each keep four free sinks within the fanout, slew and skew limits, for a later revision that adds four bits to both.
 
+Every flop on ``core_clk`` has a leaf driver beside it, a copy of its clock gate (``sg13g2_slgcp_1``) or, for an ungated flop, an ``sg13g2_buf_1``, which has the gate's output stage.
+The tree builder then balances the leaf drivers alone, so gated and ungated flops sit at the same depth.
+The tree as built (``make clock-report``, ``tree.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``core_clk``
+     - ``cfg_clk``
+   * - sinks (register and SRAM clock pins)
+     - 6,029
+     - 85
+   * - trunk and tree buffers
+     - 180 ``sg13g2_buf_16`` (9 on the trunk), 342 ``sg13g2_buf_4``
+     - 27 ``sg13g2_buf_16``
+   * - leaf drivers
+     - 1,343 gates (80 from the RTL and 1,263 copies) and 710 ``sg13g2_buf_1``
+     - 16 ``sg13g2_buf_16``
+   * - leaf fanout, minimum, mean and maximum
+     - 1, 2.94, 6
+     - 5, 5.31, 6
+   * - cells from the port to every sink
+     - 25
+     - 4
+   * - balance loads left by the tree builder
+     - 209 buffers and inverters with open outputs
+     - 5 inverters
+
+The clock is the largest share of the power, 19.3 mW of 42.3 mW in the workload (run R006), because every one of the 2,053 leaf drivers toggles on every cycle in which its gate is open and the 25-cell path is long.
+The leaves of ``SOLVER_CTRL`` (``u_regs.u_gate_solver``, 7 leaves) and of its frame-start copy (``u_regs.u_gate_frame``, 8 leaves) carry one to three flops each.
+``make spare-sinks`` adds four flop clock pins and 2 fF of wire for each (about 10 um) to every one of these leaves on the extracted database, and requires every leaf to stay within fanout 8 and each gate to keep four leaves within the slew bound (0.23 ns at slow, 0.15 ns at typical) and the latest register arrival.
+The leaf ``u_regs.frame_clk_1``, whose two flops are 42 um apart, reaches 0.229 ns with four added, so the later revision places none of its flops there.
+
 Signal routing uses Metal2 to Metal5, with Metal1 left to the cells' own pins and rails.
 
 Second revision
@@ -577,9 +626,16 @@ Implementation
 ~~~~~~~~~~~~~~
 
 The old ``x(i)`` reaches the solver off the loop and is registered there as the shifted term ``old_term`` (see Solver loop), so its zero test runs in parallel with S3 and is ready when S4 starts.
+``old_term`` is loaded once an update, two cycles before S3, and holds until the next update loads it.
+In the base it was loaded every cycle, which is the same for S3, but after the frame's last update the output phase moves the read port on early, and S4 of that update would then test the new ``x(0)`` in place of the old ``x(47)``.
 S4 then tests whether the shifted sum reaches ``2^LEAVE_K``, which holds exactly when the unshifted sum reaches ``2^(LEAVE_K + UPDATE_SHIFT)``.
 The compare is therefore a mask of the 39 magnitude bits of ``acc(i)``, decoded from the two frame settings, and an OR, and it runs beside the shifter rather than after it.
-When the old current is zero and the sum does not reach the threshold, the solver output is forced to zero ahead of the broadcast, one gate level on the S4 path.
+When the old current is zero and the sum does not reach the threshold, the solver output is forced to zero ahead of the broadcast.
+
+The compare adds about 0.6 ns to S4 from ``acc_q``, which has 1.8 ns of setup slack at slow in the base (run R006).
+From the frame settings it adds about 0.8 ns to a path that has 0.36 ns, since ``UPDATE_SHIFT`` and ``LEAVE_K`` are copied in the register block, about 950 um west of the solver.
+These registers change only when a frame's first word is taken, and ``meas_ready`` stays low from a good frame's last word until its estimate has left, so no copy changes during a solve.
+The second revision's functional constraints therefore give the paths from the frame-start copy to the lanes' current and operand registers two cycles for setup, and the testbench asserts in every run that the copy never changes in a cycle in which, or one after which, the solver writes a current or selects its bypass.
 
 The register block holds ``LEAVE_K`` in four flops beside the other ``SOLVER_CTRL`` fields on the gate ``u_gate_solver``, and its frame-start copy in four flops on ``u_gate_frame``.
 These eight flops go on the free sinks that the base's clock tree kept on those gates' leaves, and into the existing scan chains.

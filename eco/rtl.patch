@@ -68,7 +68,7 @@ index b3fc481..cc49fc8 100644
                      | ({32{op_select[LATENCY]}} & {20'd0, latency_last})
                      | ({32{op_select[BANK_ADDR]}} & {21'd0, bank_address})
 diff --git a/rtl/fce_solver.sv b/rtl/fce_solver.sv
-index 7ff4344..5567880 100644
+index 7ff4344..c9565cf 100644
 --- a/rtl/fce_solver.sv
 +++ b/rtl/fce_solver.sv
 @@ -9,6 +9,7 @@ module fce_solver #(
@@ -79,7 +79,23 @@ index 7ff4344..5567880 100644
  
    // SEQUENCE
    input  logic                   solve_start,
-@@ -258,16 +259,30 @@ module fce_solver #(
+@@ -228,7 +229,14 @@ module fce_solver #(
+ 
+   always_ff @(posedge clk) begin
+     rhs_q <= parameter_data;
+-    old_term <= 40'(current_q) << update_shift;
++  end
++
++  // Loaded once an update, so that it still holds the old x(i) when S4 resolves update i. The
++  // read port moves on earlier after the frame's last update, when the output phase starts.
++  always_ff @(posedge clk) begin
++    if (step_last[5]) begin
++      old_term <= 40'(current_q) << update_shift;
++    end
+   end
+ 
+   assign rhs_term = {{8{rhs_q[31]}}, rhs_q};
+@@ -258,16 +266,29 @@ module fce_solver #(
      acc_q <= add(level4_sum, level4_carry);
    end
  
@@ -101,8 +117,7 @@ index 7ff4344..5567880 100644
 -  assign solver_current = acc_q[39] ? 15'd0 : (overflow ? 15'h7fff : proposed);
 +
 +  // The shifted sum reaches 2^LEAVE_K exactly when the unshifted sum reaches
-+  // 2^(LEAVE_K + UPDATE_SHIFT), so the compare also runs beside the shifter. old_term still
-+  // holds the old x(i) while S4 resolves update i, since the read port moves on four cycles later.
++  // 2^(LEAVE_K + UPDATE_SHIFT), so the compare also runs beside the shifter.
 +  assign leave_shift = 5'(leave_k) + 5'(update_shift);
 +  assign leave_mask = {39{1'b1}} << leave_shift;
 +  assign reaches = |(acc_q[38:0] & leave_mask);
