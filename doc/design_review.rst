@@ -4,6 +4,7 @@ Design review
 The plan was read against the requirements by readers who had no part in writing it.
 Each finding below has the case that fails, its severity, the fix now in ``plan.rst`` or ``interface.rst`` (or the reason for none), and the test or run that covers it.
 Rows DR1 to DR13 come from the first reading, and rows R1 to R6 from a second one.
+Rows E1 to E3 come from a reading of the second revision's change (``eco/rtl.patch`` and the plan's section Second revision) against the requirements and the plan, by a reader who had no part in the change.
 A cover marked *planned* is not built yet.
 
 .. list-table::
@@ -110,3 +111,21 @@ A cover marked *planned* is not built yet.
      - moderate
      - At fewer lanes the parameter bank is placed inboard at the west end, so each edge row needs about 2,415 um. At 12 lanes the rows fit as planned (north row 2,860 um of 3,336 um), so the fallback is not built.
      - floorplan stage row-fit check, and ``flow/check_targets.tcl``
+   * - E1
+     - ``old_term`` was loaded every cycle. After the frame's last update the output phase moves the read port on at once, so in S4 of that update ``old_term`` holds the new ``x(0)`` in place of the old ``x(47)``. In the bench run ``extremes`` with ``LEAVE_K`` forced to 12, filament 47 with old value 3,844 and proposed value 3,844 was written as 0. The reverse case also occurred (a held filament not held).
+     - serious
+     - ``old_term`` loads only at step 5 of an update and holds until the next, which S3 sees as before and S4 now sees for the right filament. No flop or clock changes.
+     - bench runs with ``LEAVE_K`` above 0 over whole frames, the second revision's workload at ``LEAVE_K`` above 0 against the model; equivalence of the final netlist to the patched RTL
+   * - E2
+     - The compare and the forced zero add about 0.8 ns from ``UPDATE_SHIFT`` and the new ``LEAVE_K`` copy to the lanes (an unplaced synthesis of S4 gave 2.37 ns against 1.57 ns), on a path that has +0.357 ns at slow in R006, and about 0.6 ns from ``acc_q``, which has 1.8 ns.
+     - serious
+     - The second revision's functional constraints give the paths from the frame-start copy (``UPDATE_SHIFT`` and ``LEAVE_K``) to the lanes' current and operand registers two cycles for setup, because the copy changes only at a frame's first word and never during a solve.
+     - testbench assertion in every run that the copy never changes in the cycle of a current write or bypass or the cycle before; sign-off slack and exceptions checks at ``fce_eco``
+   * - E3
+     - The second revision's testbench was the base's, so ``+test=settings`` fails on the read-back of ``SOLVER_CTRL[11:8]`` and no run uses ``LEAVE_K`` above 0.
+     - moderate
+     - The testbench change in ``eco/`` adds the read-back, generated cases for ``LEAVE_K`` from 1 to 15 and a sustained workload at ``LEAVE_K`` above 0.
+     - bench runs of ``designs/fce_eco.json``
+
+The reading also worked these cases without finding a fault: the compare against the rule for every 40-bit sum, ``UPDATE_SHIFT`` and ``LEAVE_K`` from 0 to 15 and every old value (a SAT proof, ``LEAVE_K`` = 0 equal to the base), hold on the new flops (the like path from ``SOLVER_CTRL`` to its copy has +0.157 ns at fast in R006), the frame-start copy on the same gate and edge as the other fields, reset of both new registers by the core reset, the eight flops in chains 0 to 6 (six chains of 861 and one of 860), read-back in both revisions, and the 200-cell allowance (about 15 output gates, 4 read-back bits and 30 ``old_term`` inputs change, and about 105 compare cells and 8 flops are added).
+
