@@ -154,9 +154,10 @@ $(VIEWS)/fce_%.spef: $(BUILD)/final.odb
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/final_$*.spef $@
 
-$(VIEWS)/fce_%.sdc: constraints/fce_%.sdc
-	@mkdir -p $(VIEWS)
-	cp $< $@
+# Each mode's constraints with the port delays resolved on the routed tree
+$(VIEWS)/fce_%.sdc: $(BUILD)/final.odb flow/views.tcl flow/settings.tcl $(SDC_FILES) constraints/fce_shift.sdc
+	@mkdir -p $(VIEWS) $(LOGS)
+	MODE=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/views_sdc_$*.log; exit 1; }
 
 # SIGN-OFF
 # The sign-off command judges the layout, then the project's own checks run on
