@@ -104,7 +104,7 @@ reset-sim: $(BUILD)/1_synth.v
 	scripts/reset_sim.sh rtl
 	scripts/reset_sim.sh netlist $(BUILD)/1_synth.v
 
-test: model-test signoff-ci stream flow-ci sram-pins reset-sim targets early antenna-selftest
+test: model-test signoff-ci stream flow-ci sram-pins reset-sim targets early antenna-selftest eco-ci
 
 # CLOCK TREE, ROUTING AND GDS
 .PHONY: cts groute route final gds
@@ -290,3 +290,32 @@ eco-src:
 	@for patch in eco/*.patch; do patch -s -p1 -d build/eco/patched < $$patch || exit 1; done
 	@rsync -rc --delete build/eco/patched/ $(ECO_SRC)/
 	@echo "eco-src: $(ECO_SRC) holds rtl/ and tb/ with $$(ls eco/*.patch | tr '\n' ' ')"
+
+# SECOND REVISION: FUNCTION
+# The second revision's bench runs the base's runs at LEAVE_K = 0 and its own
+# runs. Its k = 0 workload must give the base's stream, and its workload at
+# LEAVE_K = 10 the second revision's own record.
+ECO_BUILD := build/fce_eco
+ECO_ENV := DESIGN=fce_eco DESIGN_JSON=designs/fce_eco.json
+.PHONY: eco-bench eco-stream signoff-ci-eco eco-synth eco-early eco-ci
+
+eco-bench: eco-src
+	python3 scripts/run_bench.py --design designs/fce_eco.json --jobs $(NUM_THREADS) --out build/ecobench/all
+
+eco-stream: eco-src
+	python3 scripts/run_bench.py --design designs/fce_eco.json --jobs $(NUM_THREADS) --only workload --out build/ecobench/stream
+	python3 scripts/compare_stream.py build/ecobench/stream/test=workload.log runs/streams/fce_workload.stream
+	python3 scripts/compare_stream.py build/ecobench/stream/test=leave_workload.log runs/streams/fce_eco_leave_workload.stream
+
+signoff-ci-eco: eco-src
+	signoff run signoff/fce_eco.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/eco_ci
+
+eco-synth: $(ECO_BUILD)/1_synth.v
+
+$(eval $(call stage,eco_synth,$(ECO_BUILD)/1_synth.v,,flow/synth.tcl flow/settings.tcl designs/fce_eco.json $(wildcard rtl/*.sv) eco/rtl.patch,\
+  $(MAKE) --no-print-directory eco-src && $(ECO_ENV) $(YOSYS) flow/synth.tcl))
+
+eco-early: $(ECO_BUILD)/1_synth.v
+	signoff run signoff/fce_eco.toml --early $(ECO_BUILD)/1_synth.v -j $(NUM_THREADS)
+
+eco-ci: signoff-ci-eco eco-stream eco-early

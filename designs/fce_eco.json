@@ -65,7 +65,9 @@
       "+test=cfg_reset",
       "+test=both_resets",
       "+test=settings",
-      "+test=backpressure +seed=2"
+      "+test=backpressure +seed=2",
+      "+test=leave",
+      "+test=leave_workload"
     ]
   },
   "spec": "doc/plan.rst",

@@ -17,7 +17,7 @@ foreach lib [lrange $corner_libs(slow) 1 end] {
 }
 
 # ELABORATION
-read_slang -D SYNTHESIS --top $top --threads $threads {*}$include_args {*}$files
+read_slang -D SYNTHESIS --ignore-assertions --top $top --threads $threads {*}$include_args {*}$files
 hierarchy -check -top $top
 
 # GENERIC SYNTHESIS

@@ -34,6 +34,10 @@ def solver_shifts(solver_ctrl):
     return update_shift, rhs_shift, moment_shift
 
 
+def leave_k(solver_ctrl):
+    return (solver_ctrl >> 8) & 0xF
+
+
 # BANK LAYOUT
 
 def field(word, m):

@@ -13,19 +13,23 @@ CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 ONE = 1 << 14
 
 
-def control_word(update_shift, rhs_shift, moment_shift):
-    return update_shift | rhs_shift << 4 | moment_shift << 12
+def control_word(update_shift, rhs_shift, moment_shift, leave_k=0):
+    return update_shift | rhs_shift << 4 | leave_k << 8 | moment_shift << 12
 
 
 def quantize(value):
     return math.floor(value + 0.5)
 
 
+def frame_settings(solver_ctrl, count):
+    return list(solver_ctrl) if isinstance(solver_ctrl, list) else [solver_ctrl] * count
+
+
 def run_case(banks, solver_ctrl, frames):
     currents = [0] * fce.FILAMENTS
     results = []
-    for samples in frames:
-        words, rhs, currents = fce.run_frame(banks, samples, solver_ctrl, currents)
+    for samples, ctrl in zip(frames, frame_settings(solver_ctrl, len(frames))):
+        words, rhs, currents = fce.run_frame(banks, samples, ctrl, currents, fce.leave_k(ctrl))
         results.append((words, rhs, currents))
     return results
 
@@ -351,6 +355,323 @@ CASES = {
 }
 
 
+# SECOND REVISION CASES
+# These set LEAVE_K in SOLVER_CTRL[11:8], which the base revision ignores, so only the second
+# revision's bench runs them. Where the settings change from frame to frame, config.hex lists
+# the SOLVER_CTRL of every frame after the frame count.
+
+COARSE = -32768
+FULL_TERM = 32768 * fce.CURRENT_MAX
+
+
+def blank_banks():
+    response = [[0] * fce.SENSORS for _ in range(fce.FILAMENTS)]
+    normal = [[0] * fce.FILAMENTS for _ in range(fce.FILAMENTS)]
+    return response, normal
+
+
+def grid_coords():
+    rows = [-1000 + 2000 * (i // 6) // 7 for i in range(fce.FILAMENTS)]
+    cols = [1200 + 240 * (i % 6) for i in range(fce.FILAMENTS)]
+    return {"R": cols, "Z": rows, "RR": [r * r >> 8 for r in cols], "ZZ": [z * z >> 8 for z in rows]}
+
+
+# A filament that reads a coarse sensor through -32768 and a fine one through 1 has
+# rhs = 32768 q + r, any value from about -2**30 to 2**30 + 32767 at RHS_SHIFT = 0.
+def exact_rhs(samples, coarse, fine, target):
+    q, r = target >> 15, target & 0x7FFF
+    assert -32767 <= q <= 32768
+    samples[coarse] = -q
+    samples[fine] = r
+
+
+def probe_banks(diagonals):
+    response, normal = blank_banks()
+    for i in range(32):
+        response[i][i] = COARSE
+        response[i][32 + i] = 1
+    for i, value in enumerate(diagonals):
+        normal[i][i] = value
+    return response, normal
+
+
+# Every update of every frame as (frame, sweep, filament, value before, proposed, value after)
+def update_events(banks, solver_ctrl, results):
+    normal = fce.unpack_banks(banks)[1]
+    settings = frame_settings(solver_ctrl, len(results))
+    before = [0] * fce.FILAMENTS
+    events = []
+    for frame, ((words, rhs, final), ctrl) in enumerate(zip(results, settings)):
+        shift = fce.solver_shifts(ctrl)[0]
+        for sweep in range(fce.SWEEPS):
+            after = fce.solve(rhs, normal, before, shift, fce.leave_k(ctrl), sweeps=1)
+            for i in range(fce.FILAMENTS):
+                state = after[:i] + before[i:]
+                acc = rhs[i] - sum(a * x for a, x in zip(normal[i], state)) + (state[i] << shift)
+                events.append((frame, sweep, i, state[i], acc >> shift, after[i]))
+            before = after
+        assert before == final
+    return events
+
+
+def held(event, k):
+    return event[3] == 0 and 0 < event[4] < 1 << k
+
+
+def left_at_edge(event, k):
+    return event[3] == 0 and event[4] == 1 << k and event[5] == min(1 << k, fce.CURRENT_MAX)
+
+
+def fell_below(event, k):
+    return 0 < event[4] < min(event[3], 1 << k) and event[5] == event[4]
+
+
+def case_leave_k():
+    rng = random.Random(21)
+    update_shift = 14
+    step = 1 << update_shift
+
+    # Filaments 32 to 47 follow every second probe at half its current, and a quarter of the
+    # filament before them, which reaches them over the bypass.
+    response, normal = probe_banks([ONE] * fce.FILAMENTS)
+    for m in range(16):
+        normal[32 + m][2 * m] = -ONE // 2
+        normal[32 + m][31 + m] = -ONE // 4
+    banks = fce.pack_banks(response, normal, [0] * fce.SENSORS, grid_coords())
+
+    # The edge values go to probes at zero and part of the band below the edge to probes above it.
+    settings, frames = [], []
+    currents = [0] * fce.FILAMENTS
+    for k in range(1, 16):
+        edge = 1 << (k + update_shift)
+        ctrl = control_word(update_shift, 0, 6, k)
+        at_zero = [i for i in range(32) if currents[i] == 0]
+        above = [i for i in range(32) if currents[i] > 0]
+        rng.shuffle(at_zero)
+        above.sort(key=lambda i: -currents[i])
+        order = at_zero[:5] + above[:4] + at_zero[5:] + above[4:]
+        targets = [edge - 1, edge, edge - step, edge + step - 1, edge // 2]
+        targets += [rng.randrange(step, edge) for _ in range(4)]
+        rest = [step, step - 1, edge + 1, rng.randrange(1 << 29, (1 << 30) + 1)]
+        rest += [rng.randrange(step, edge) for _ in range(6)]
+        rest += [rng.randrange(edge, min(4 * edge, 1 << 30)) for _ in range(7)]
+        rest += [rng.randrange(-(1 << 30) + (1 << 15), 0) for _ in range(6)]
+        rng.shuffle(rest)
+        samples = [0] * fce.SENSORS
+        for i, target in zip(order, targets + rest):
+            exact_rhs(samples, i, 32 + i, target)
+        frames.append(samples)
+        settings.append(ctrl)
+        currents = fce.run_frame(banks, samples, ctrl, currents, k)[2]
+    results = run_case(banks, settings, frames)
+
+    events = update_events(banks, settings, results)
+    for frame, ctrl in enumerate(settings):
+        k = fce.leave_k(ctrl)
+        mine = [e for e in events if e[0] == frame]
+        assert any(held(e, k) and e[5] == 0 for e in mine)
+        assert any(left_at_edge(e, k) for e in mine)
+        assert frame == 0 or any(fell_below(e, k) for e in mine)
+    return banks, settings, frames, results
+
+
+def case_leave_mask():
+    rng = random.Random(22)
+    group_shifts = [0, 5, 10, 13]
+    response, normal = probe_banks([1 << group_shifts[i // 8] for i in range(32)] + [ONE] * 16)
+    banks = fce.pack_banks(response, normal, [0] * fce.SENSORS, grid_coords())
+
+    # Each frame tests one group, whose diagonal is 2**UPDATE_SHIFT, and drives the others to zero.
+    # With leave_k and leave_clamp, the edge 2**(LEAVE_K + UPDATE_SHIFT) takes every power from 1 to 30.
+    plan = [(0, 1), (0, 2), (0, 3), (0, 4), (0, 5), (0, 6), (0, 7), (0, 15), (5, 1), (5, 3), (5, 4), (5, 5),
+            (5, 12), (5, 15), (10, 1), (10, 2), (10, 3), (10, 4), (10, 6), (10, 15), (13, 1), (13, 2), (13, 9), (13, 15)]
+    rng.shuffle(plan)
+    settings, frames = [], []
+    for update_shift, k in plan:
+        group = group_shifts.index(update_shift)
+        step = 1 << update_shift
+        edge = 1 << (k + update_shift)
+        targets = [edge - 1, edge, edge - step, edge + step - 1, step, rng.randrange(step, edge),
+                   rng.randrange(edge, min(4 * edge, 1 << 30)), rng.randrange(-(1 << 20), 0)]
+        rng.shuffle(targets)
+        samples = [0] * fce.SENSORS
+        for i in range(32):
+            target = targets[i % 8] if i // 8 == group else -(1 << 30) + (1 << 15)
+            exact_rhs(samples, i, 32 + i, target)
+        frames.append(samples)
+        settings.append(control_word(update_shift, 0, 6, k))
+    results = run_case(banks, settings, frames)
+
+    events = update_events(banks, settings, results)
+    for frame, ctrl in enumerate(settings):
+        k = fce.leave_k(ctrl)
+        mine = [e for e in events if e[0] == frame]
+        assert any(held(e, k) and e[5] == 0 for e in mine)
+        assert any(left_at_edge(e, k) for e in mine)
+    return banks, settings, frames, results
+
+
+def hold_banks(rng):
+    response = [[ONE if j == i else 0 for j in range(fce.SENSORS)] for i in range(fce.FILAMENTS)]
+    normal = [[ONE if j == i else 0 for j in range(fce.FILAMENTS)] for i in range(fce.FILAMENTS)]
+
+    # Filaments 10 and 11 raise each other and settle over the sweeps. Filaments 12 and 13 rise
+    # with them, and filament 5, which comes first in a sweep, falls as they rise.
+    # Filaments 21 and 23 read a held filament over the bypass, and filament 0 reads filament 47
+    # across the frame boundary.
+    for i, j, value in [(10, 11, -8192), (11, 10, -8192), (12, 11, -8192), (13, 11, -8192), (5, 11, 8192),
+                        (30, 31, 6000), (31, 30, 6000), (40, 20, -4096), (21, 20, -ONE), (23, 22, -8192),
+                        (0, 47, -8192)]:
+        normal[i][j] = value
+    offsets = [rng.randint(-8, 8) for _ in range(fce.SENSORS)]
+    return fce.pack_banks(response, normal, offsets, grid_coords()), offsets
+
+
+def case_leave_hold():
+    rng = random.Random(23)
+    banks, offsets = hold_banks(rng)
+    k = 6
+
+    drives = [
+        {10: 1000, 11: 1000, 12: -920, 13: -960, 5: 3000, 20: 40, 21: 64, 22: 63, 25: 500, 47: 500},
+        {10: 900, 11: 900, 12: -2000, 13: -2000, 5: 940, 20: 50, 21: 20, 22: 63, 25: 30, 47: -100},
+        {10: -500, 11: -500, 12: 10, 13: 70, 5: 200, 20: 64, 21: -5, 22: 0, 25: 2, 47: 40},
+        {10: 300, 11: 20, 12: 63, 13: 0, 5: 60, 20: 63, 21: 100, 22: 65, 25: 1, 47: 45},
+    ]
+    frames = []
+    for drive in drives:
+        y = [rng.randint(-400, 3000) for _ in range(fce.SENSORS)]
+        for i, value in drive.items():
+            y[i] = value
+        frames.append([fce.sat16(v + o) for v, o in zip(y, offsets)])
+    solver_ctrl = control_word(14, 0, 6, k)
+    results = run_case(banks, solver_ctrl, frames)
+
+    events = update_events(banks, solver_ctrl, results)
+
+    def of(frame, filament):
+        return [e for e in events if e[0] == frame and e[2] == filament]
+
+    # held while its proposal climbs, then leaves in a later sweep
+    climb = of(0, 12)
+    assert any(held(e, k) for e in climb[:2]) and any(e[3] == 0 and e[5] >= 1 << k for e in climb[2:])
+    # held through several sweeps while its proposal stays small and positive
+    assert sum(held(e, k) for e in of(0, 13)) >= 3
+    # falls to zero in the first sweep and is held from its next update on
+    drop = of(1, 5)
+    assert drop[0][3] > 0 and drop[0][5] == 0 and all(held(e, k) for e in drop[1:])
+    # left at zero by the last frame, held from its first update
+    assert results[0][2][20] == 0 and all(held(e, k) for e in of(1, 20))
+    # above zero, falls below 2**k and is not held
+    assert any(fell_below(e, k) for e in of(1, 25))
+    # held at the end of a frame and read by filament 0 at the start of the next
+    assert results[2][2][47] == 0 and held(of(2, 47)[-1], k) and held(of(3, 47)[0], k)
+    return banks, solver_ctrl, frames, results
+
+
+def case_leave_clamp():
+    update_shift = 14
+    response, normal = blank_banks()
+
+    # Filaments 0 to 31 share sensor 0. Probe m (filament 32 + m) is raised by reach[m] of them
+    # at full current, so that its sum reaches 2**32 to 2**35 with no bit set between 2**29 and 2**31.
+    reach = [0, 0, 0, 0, 1, 1, 4, 4, 8, 16, 32, 32, 0, 0, 0, 0]
+    for i in range(fce.FILAMENTS):
+        normal[i][i] = ONE
+    for i in range(32):
+        response[i][0] = COARSE
+    for m, count in enumerate(reach):
+        response[32 + m][1 + m] = COARSE
+        response[32 + m][17 + m] = 1
+        for j in range(count):
+            normal[32 + m][j] = COARSE
+    banks = fce.pack_banks(response, normal, [0] * fce.SENSORS, grid_coords())
+
+    edge = 1 << 29
+    sums = [
+        [edge - 1, edge, edge - ONE, 1 << 30, edge - 1, edge, 1 << 32, (1 << 32) - 1,
+         1 << 33, 1 << 34, 1 << 35, (1 << 35) + edge - 1, 100 * ONE, fce.CURRENT_MAX * ONE, edge + ONE - 1, -5],
+        [100 * ONE, edge - 1, edge - 1, edge, edge - 1, edge + ONE - 1, 100 * ONE, 5 * ONE,
+         0, edge - 1, 1 << 30, -ONE, edge - 1, edge, fce.CURRENT_MAX * ONE, edge],
+        [(1 << 30) - 1, 1 << 30, 1 << 30, 1 << 30, 3 << 28, (1 << 30) - 1, 0, 1 << 30,
+         (1 << 30) - 1, edge, 1 << 30, (1 << 30) + 1, (1 << 30) - 1, 1 << 30, 1 << 28, (1 << 30) - 1],
+        [(1 << 28) - 1, 1 << 28, 1 << 28, 1 << 28, (1 << 28) - 1, 1 << 28, 1 << 32, (1 << 32) - 1,
+         1 << 33, 1 << 34, 1 << 35, (1 << 35) + (1 << 28) - 1, 1 << 28, 1 << 28, 200 * ONE, (1 << 28) - 1],
+        [edge - 1] * 6 + [reach[m] * FULL_TERM + 100 * ONE for m in range(6, 12)] + [100 * ONE] * 4,
+    ]
+    full = [True, False, False, True, True]
+    settings = [control_word(14, 0, 6, 15), control_word(14, 0, 6, 15), control_word(15, 0, 6, 15),
+                control_word(14, 0, 6, 14), control_word(14, 0, 6, 0)]
+    frames = []
+    for frame_sums, drivers_on in zip(sums, full):
+        samples = [0] * fce.SENSORS
+        samples[0] = -fce.CURRENT_MAX if drivers_on else 0
+        for m, (count, total) in enumerate(zip(reach, frame_sums)):
+            exact_rhs(samples, 1 + m, 17 + m, total - count * FULL_TERM * drivers_on)
+        frames.append(samples)
+    results = run_case(banks, settings, frames)
+
+    events = update_events(banks, settings, results)
+    first = [e for e in events if e[0] == 0 and e[1] == 0 and e[2] >= 32]
+    assert all(e[3] == 0 for e in first)
+    assert [e[5] for e in first[:12]] == [0, 32767, 0, 32767, 0, 32767, 32767, 32767, 32767, 32767, 32767, 32767]
+    for frame, ctrl in enumerate(settings[:4]):
+        k = fce.leave_k(ctrl)
+        mine = [e for e in events if e[0] == frame]
+        assert any(held(e, k) and e[4] == (1 << k) - 1 for e in mine)
+        assert any(left_at_edge(e, k) for e in mine)
+    return banks, settings, frames, results
+
+
+def case_leave_switch():
+    rng = random.Random(24)
+    banks, offsets = hold_banks(rng)
+    ks = [6, 0, 9, 15, 3, 12, 0, 1, 6, 10]
+    settings = [control_word(14, 0, 6, k) for k in ks]
+
+    # Each frame must give other words under the settings of the frames on either side, so that
+    # a copy taken at the wrong time shows.
+    frames, results = [], []
+    currents = [0] * fce.FILAMENTS
+    for n, ctrl in enumerate(settings):
+        neighbours = [c for c in settings[max(0, n - 1):n + 2] if c != ctrl]
+        while True:
+            y = []
+            for _ in range(fce.SENSORS):
+                magnitude = int(2 ** rng.uniform(0, 15.5))
+                y.append(-magnitude if rng.random() < 0.25 else magnitude)
+            samples = [fce.sat16(v + o) for v, o in zip(y, offsets)]
+            result = fce.run_frame(banks, samples, ctrl, currents, fce.leave_k(ctrl))
+            others = [fce.run_frame(banks, samples, c, currents, fce.leave_k(c))[0] for c in neighbours]
+            if all(words != result[0] for words in others):
+                break
+        frames.append(samples)
+        results.append(result)
+        currents = result[2]
+    assert results == run_case(banks, settings, frames)
+    return banks, settings, frames, results
+
+
+def case_leave_workload():
+    banks, frames, shifts = nominal_setup()
+    solver_ctrl = control_word(*shifts, leave_k=10)
+    results = run_case(banks, solver_ctrl, frames)
+    base = run_case(banks, control_word(*shifts), frames)
+    assert sum(a[0] != b[0] for a, b in zip(results, base)) >= 4
+    return banks, solver_ctrl, frames, results
+
+
+LEAVE_CASES = {
+    "leave_k": case_leave_k,
+    "leave_mask": case_leave_mask,
+    "leave_hold": case_leave_hold,
+    "leave_clamp": case_leave_clamp,
+    "leave_switch": case_leave_switch,
+    "leave_workload": case_leave_workload,
+}
+ALL_CASES = {**CASES, **LEAVE_CASES}
+
+
 # OUTPUT
 
 def write_hex(path, values, digits):
@@ -360,16 +681,20 @@ def write_hex(path, values, digits):
 
 
 def write_case(folder, banks, solver_ctrl, frames, results):
+    settings = frame_settings(solver_ctrl, len(frames))
+    config = [settings[0], len(frames)]
+    if len(set(settings)) > 1:
+        config += settings
     folder.mkdir(parents=True, exist_ok=True)
     write_hex(folder / "banks.hex", [w for bank in banks for w in bank], 16)
-    write_hex(folder / "config.hex", [solver_ctrl, len(frames)], 8)
+    write_hex(folder / "config.hex", config, 8)
     write_hex(folder / "samples.hex", [s for frame in frames for s in frame], 4)
     write_hex(folder / "expected.hex", [w for words, rhs, currents in results for w in words], 8)
     write_hex(folder / "rhs.hex", [v for words, rhs, currents in results for v in rhs], 8)
 
 
 def write_all(root):
-    for name, build in CASES.items():
+    for name, build in ALL_CASES.items():
         write_case(root / name, *build())
 
 
@@ -378,7 +703,7 @@ def check(root):
     with tempfile.TemporaryDirectory() as scratch:
         fresh = Path(scratch)
         write_all(fresh)
-        for name in CASES:
+        for name in ALL_CASES:
             generated = {p.name for p in (fresh / name).iterdir()}
             committed = {p.name for p in (root / name).iterdir()} if (root / name).is_dir() else set()
             problems += [f"{name}/{f}: missing" for f in sorted(generated - committed)]

@@ -159,6 +159,96 @@ def test_threshold_fifteen_holds_every_clamped_filament():
     assert fce.solve([fce.CURRENT_MAX * ONE], [[ONE]], [1], 14, threshold_k=15) == [fce.CURRENT_MAX]
 
 
+def held_gauss_seidel(rhs, normal, x, k, sweeps):
+    x = list(x)
+    for _ in range(sweeps):
+        for i in range(len(x)):
+            residual = rhs[i] - sum(a * xj for a, xj in zip(normal[i], x))
+            proposed = math.floor(x[i] + Fraction(residual, normal[i][i]))
+            if x[i] != 0 or proposed >= 2 ** k:
+                x[i] = min(fce.CURRENT_MAX, max(0, proposed))
+    return x
+
+
+@pytest.mark.parametrize("seed", range(100))
+def test_leave_rule_matches_plain_gauss_seidel(seed):
+    rng = random.Random(3000 + seed)
+    size = rng.choice([1, 2, 5, 12, 48])
+    shift = rng.randint(0, 14)
+    k = rng.randint(0, 15)
+    diagonal = 1 << shift
+    normal = [[diagonal if i == j else rng.randint(-diagonal // 4, diagonal // 4) // size for j in range(size)]
+              for i in range(size)]
+    edge = 1 << (k + shift)
+    rhs = [rng.choice([edge - 1, edge, rng.randint(-edge, 3 * edge), rng.randint(-(1 << 30), 1 << 30)])
+           for _ in range(size)]
+    start = [rng.choice([0, 0, rng.randint(1, 1 << k), rng.randint(0, fce.CURRENT_MAX)]) for _ in range(size)]
+    assert fce.solve(rhs, normal, start, shift, threshold_k=k) == held_gauss_seidel(rhs, normal, start, k, fce.SWEEPS)
+
+
+def test_leave_edge_is_on_the_proposed_value():
+    # 2**(k + shift) in the sum is the edge, whatever the split between k and the shift
+    for shift, k in [(0, 15), (5, 7), (10, 5), (14, 1), (15, 15), (13, 0)]:
+        edge = 1 << (k + shift)
+        assert fce.solve([edge - 1], [[1 << min(shift, 14)]], [0], shift, threshold_k=k, sweeps=1) == [0]
+        assert fce.solve([edge], [[1 << min(shift, 14)]], [0], shift, threshold_k=k, sweeps=1) == [min(1 << k, 32767)]
+
+
+def test_leave_compare_comes_before_the_upper_clamp():
+    # Filament 0 is at zero and raised by filament 1 at full current through -32768.
+    normal = [[ONE, -32768], [0, ONE]]
+    full = 32768 * fce.CURRENT_MAX
+    for rhs0, expected in [((1 << 29) - 1 - full, 0), ((1 << 29) - full, 32767), (0, 32767),
+                           ((1 << 32) - full, 32767), ((1 << 29) - ONE - full, 0)]:
+        x = fce.solve([rhs0, fce.CURRENT_MAX * ONE], normal, [0, fce.CURRENT_MAX], 14, threshold_k=15, sweeps=1)
+        assert x == [expected, fce.CURRENT_MAX]
+    assert fce.solve([(1 << 29) - 1], [[ONE]], [0], 14, threshold_k=0, sweeps=1) == [fce.CURRENT_MAX]
+
+
+def test_filament_above_zero_is_not_held():
+    assert fce.solve([3 * ONE], [[ONE]], [5], 14, threshold_k=4, sweeps=1) == [3]
+    assert fce.solve([3 * ONE], [[ONE]], [5], 14, threshold_k=4) == [3]
+    assert fce.solve([0], [[ONE]], [fce.CURRENT_MAX], 14, threshold_k=15, sweeps=1) == [0]
+
+    # At zero after its first update and held from the next one on
+    normal = [[ONE, 8192], [0, ONE]]
+    x = fce.solve([1000 * ONE, 1900 * ONE], normal, [900, 2000], 14, threshold_k=6, sweeps=1)
+    assert x == [0, 1900]
+    assert fce.solve([1000 * ONE, 1900 * ONE], normal, x, 14, threshold_k=6, sweeps=1) == [0, 1900]
+    assert fce.solve([1000 * ONE, 1900 * ONE], normal, x, 14, threshold_k=0, sweeps=1) == [50, 1900]
+
+
+def test_warm_start_at_zero_is_held_from_the_first_update():
+    assert fce.solve([10 * ONE], [[ONE]], [0], 14, threshold_k=4) == [0]
+    assert fce.solve([10 * ONE], [[ONE]], [1], 14, threshold_k=4) == [10]
+    assert fce.solve([16 * ONE], [[ONE]], [0], 14, threshold_k=4) == [16]
+
+
+def test_leave_k_zero_gives_the_base_frame():
+    banks, frames, shifts = gen_cases.nominal_setup()
+    ctrl = gen_cases.control_word(*shifts)
+    currents = [0] * 48
+    for samples in frames[:3]:
+        base = fce.run_frame(banks, samples, ctrl, currents)
+        assert fce.run_frame(banks, samples, ctrl, currents, threshold_k=0) == base
+        currents = base[2]
+
+
+def test_frame_leaves_its_warm_start_alone():
+    banks, frames, shifts = gen_cases.nominal_setup()
+    ctrl = gen_cases.control_word(*shifts, leave_k=9)
+    start = [300 * (i % 3) for i in range(48)]
+    kept = list(start)
+    fce.run_frame(banks, frames[0], ctrl, start, threshold_k=9)
+    assert start == kept
+
+
+def test_leave_k_field():
+    assert fce.leave_k(0x5A7C) == 10
+    assert fce.leave_k(gen_cases.control_word(14, 3, 9, 15)) == 15
+    assert gen_cases.control_word(14, 3, 9, 10) == 0x9A3E
+
+
 # SATURATION
 
 def test_sample_saturation():
@@ -317,11 +407,13 @@ def sat(value, bits):
 
 
 # Decode and run a case from its files alone, apart from the model
-def reference_case(folder):
+def reference_case(folder, base_rule=False):
     banks = read_hex(folder / "banks.hex", 16)
-    ctrl, count = (int(v, 16) for v in read_hex(folder / "config.hex", 8))
+    config = [int(v, 16) for v in read_hex(folder / "config.hex", 8)]
+    count = config[1]
+    settings = config[2:] or [config[0]] * count
+    assert len(settings) == count and settings[0] == config[0]
     samples = [sfield(v, 0) for v in read_hex(folder / "samples.hex", 4)]
-    update_shift, rhs_shift, moment_shift = ctrl & 15, (ctrl >> 4) & 15, (ctrl >> 12) & 15
 
     def word(bank, index):
         return banks[256 * bank + index]
@@ -339,19 +431,23 @@ def reference_case(folder):
     x = [0] * 48
     stream, rhs_stream = [], []
     for frame in range(count):
+        ctrl = settings[frame]
+        update_shift, rhs_shift, moment_shift = ctrl & 15, (ctrl >> 4) & 15, (ctrl >> 12) & 15
+        leave = 0 if base_rule else (ctrl >> 8) & 15
         y = [sat(s - o, 16) for s, o in zip(samples[64 * frame:64 * frame + 64], off)]
         rhs = [sat(sum(h[i, j] * y[j] for j in range(64)) >> rhs_shift, 32) for i in range(48)]
         for _ in range(6):
             for i in range(48):
                 acc = rhs[i] - sum(a[i, j] * x[j] for j in range(48)) + x[i] * 2 ** update_shift
-                x[i] = min(32767, max(0, acc >> update_shift))
+                if x[i] > 0 or acc >> update_shift >= 2 ** leave:
+                    x[i] = min(32767, max(0, acc >> update_shift))
         sums = [sum(c * v for c, v in zip(coord, x)) >> moment_shift for coord in (r, z, rr, zz)]
         stream += [i * 65536 + x[i] for i in range(48)] + [sum(x)] + [sat(s, 32) for s in sums]
         rhs_stream += rhs
     return count, [v % (1 << 32) for v in stream], [v % (1 << 32) for v in rhs_stream]
 
 
-@pytest.mark.parametrize("name", list(gen_cases.CASES))
+@pytest.mark.parametrize("name", list(gen_cases.ALL_CASES))
 def test_case_files_match_reference(name):
     folder = CASES_DIR / name
     count, stream, rhs_stream = reference_case(folder)
@@ -359,6 +455,12 @@ def test_case_files_match_reference(name):
     assert len(read_hex(folder / "samples.hex", 4)) == 64 * count
     assert [int(v, 16) for v in read_hex(folder / "expected.hex", 8)] == stream
     assert [int(v, 16) for v in read_hex(folder / "rhs.hex", 8)] == rhs_stream
+
+
+@pytest.mark.parametrize("name", list(gen_cases.LEAVE_CASES))
+def test_leave_case_fails_under_the_base_rule(name):
+    count, stream, rhs_stream = reference_case(CASES_DIR / name, base_rule=True)
+    assert [int(v, 16) for v in read_hex(CASES_DIR / name / "expected.hex", 8)] != stream
 
 
 def test_nominal_currents_mostly_inside_range():
@@ -463,6 +565,18 @@ def test_check_fails_on_edited_case(tmp_path):
     result = run_check("--dir", str(tmp_path / "cases"))
     assert result.returncode == 1
     assert "extremes/expected.hex: differs from line 11" in result.stdout
+
+
+def test_check_fails_on_edited_frame_setting(tmp_path):
+    shutil.copytree(CASES_DIR, tmp_path / "cases")
+    config = tmp_path / "cases" / "leave_switch" / "config.hex"
+    lines = config.read_text().splitlines(keepends=True)
+    lines[5] = f"{int(lines[5], 16) ^ 0x100:08x}\n"
+    config.write_text("".join(lines))
+
+    result = run_check("--dir", str(tmp_path / "cases"))
+    assert result.returncode == 1
+    assert "leave_switch/config.hex: differs from line 6" in result.stdout
 
 
 def test_check_fails_without_cases(tmp_path):

@@ -1,0 +1,426 @@
+diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
+index 28afc7f..15ba8fd 100644
+--- a/tb/fce_tb.sv
++++ b/tb/fce_tb.sv
+@@ -17,6 +17,8 @@ module fce_tb;
+   localparam int  ACK_RISE_LIMIT  = 12;
+   localparam int  ACK_FALL_LIMIT  = 2;
+   localparam int  FAIL_LIMIT      = 12;
++  localparam int  MAX_FRAMES      = 24;
++  localparam logic [15:0] SOLVER_BITS = 16'hFFFF;   // LEAVE_K in 11:8 reads back in fce_eco
+ 
+   // REGISTER MAP
+   localparam logic [7:0] R_CTRL      = 8'h00;
+@@ -151,13 +153,18 @@ module fce_tb;
+   // CASE DATA
+   localparam logic [63:0] SENTINEL = 64'hDEAD_BEEF_0BAD_F00D;
+   logic [63:0] case_banks    [0:1791];
+-  logic [63:0] case_config   [0:1];
+-  logic [63:0] case_samples  [0:639];
+-  logic [63:0] case_expected [0:529];
+-  logic [63:0] case_rhs      [0:479];
++  logic [63:0] case_config   [0:MAX_FRAMES + 1];   // SOLVER_CTRL, frame count, then SOLVER_CTRL of each frame if they differ
++  logic [63:0] case_samples  [0:64 * MAX_FRAMES - 1];
++  logic [63:0] case_expected [0:53 * MAX_FRAMES - 1];
++  logic [63:0] case_rhs      [0:48 * MAX_FRAMES - 1];
+   int          case_frames = 0;
++  bit          case_varies = 1'b0;
+   string       case_name   = "";
+ 
++  function automatic logic [15:0] case_settings(input int k);
++    return case_varies ? case_config[2 + k % case_frames][15:0] : case_config[0][15:0];
++  endfunction
++
+   task automatic read_case_file(input string path, output bit ok);
+     int fd;
+     fd = $fopen(path, "r");
+@@ -178,8 +185,7 @@ module fce_tb;
+     foreach (case_samples[i]) case_samples[i] = SENTINEL;
+     foreach (case_expected[i]) case_expected[i] = SENTINEL;
+     foreach (case_rhs[i]) case_rhs[i] = SENTINEL;
+-    case_config[0] = SENTINEL;
+-    case_config[1] = SENTINEL;
++    foreach (case_config[i]) case_config[i] = SENTINEL;
+     all_ok = 1'b1;
+     read_case_file({dir, "banks.hex"}, ok);
+     all_ok &= ok;
+@@ -202,8 +208,15 @@ module fce_tb;
+     end
+ 
+     case_frames = int'(case_config[1]);
+-    if (case_config[1] == SENTINEL || case_frames < 1 || case_frames > 10) begin
+-      fail($sformatf("case %s: frame count %0h in config.hex is not 1 to 10", name, case_config[1]));
++    if (case_config[1] == SENTINEL || case_frames < 1 || case_frames > MAX_FRAMES) begin
++      fail($sformatf("case %s: frame count %0h in config.hex is not 1 to %0d", name, case_config[1], MAX_FRAMES));
++      stop_request = 1'b1;
++      return;
++    end
++    case_varies = (case_config[2] != SENTINEL);
++    if (case_varies && (case_config[2] != case_config[0] || case_config[1 + case_frames] == SENTINEL ||
++                        (case_frames < MAX_FRAMES && case_config[2 + case_frames] != SENTINEL))) begin
++      fail($sformatf("case %s: config.hex does not list the settings of its %0d frames", name, case_frames));
+       stop_request = 1'b1;
+       return;
+     end
+@@ -256,6 +269,7 @@ module fce_tb;
+     int     update_shift;
+     int     rhs_shift;
+     int     moment_shift;
++    int     leave_k;
+     longint y [0:63];
+     longint rhs [0:47];
+     longint moment [0:4];
+@@ -267,6 +281,7 @@ module fce_tb;
+     update_shift = int'(settings[3:0]);
+     rhs_shift = int'(settings[7:4]);
+     moment_shift = int'(settings[15:12]);
++    leave_k = int'(settings[11:8]);
+ 
+     // samples and right-hand side
+     for (int j = 0; j < sensors; j++) begin
+@@ -289,7 +304,9 @@ module fce_tb;
+           sum += coef_a(i, j) * longint'(reference_x[j]);
+         acc = rhs[i] - sum + (longint'(reference_x[i]) <<< update_shift);
+         proposed = acc >>> update_shift;
+-        reference_x[i] = int'(limit_range(proposed, 0, 32767));
++        // a filament at zero stays there below 2**LEAVE_K, compared before the upper clamp
++        if (reference_x[i] != 0 || proposed >= (64'sd1 <<< leave_k))
++          reference_x[i] = int'(limit_range(proposed, 0, 32767));
+       end
+     end
+ 
+@@ -323,7 +340,7 @@ module fce_tb;
+     for (int k = 0; k < case_frames; k++) begin
+       for (int j = 0; j < sensors; j++)
+         reference_samples[j] = case_samples[64 * k + j][15:0];
+-      reference_frame(case_config[0][15:0]);
++      reference_frame(case_settings(k));
+       for (int w = 0; w < words_per_estimate; w++)
+         if (reference_words[w] != case_expected[53 * k + w][31:0]) begin
+           bad++;
+@@ -1016,7 +1033,7 @@ module fce_tb;
+       end
+       if (write && addr == R_SOLVER) begin
+         pending_solver_valid = 1'b1;
+-        pending_solver = wdata[15:0] & 16'hF0FF;
++        pending_solver = wdata[15:0] & SOLVER_BITS;
+       end
+       #(DRIVE_SKEW);
+       reg_write = write;
+@@ -1269,10 +1286,10 @@ module fce_tb;
+         if (write) begin
+           if (maybe) begin
+             model_solver_open = 1'b1;
+-            model_solver_other = wdata[15:0] & 16'hF0FF;
++            model_solver_other = wdata[15:0] & SOLVER_BITS;
+           end
+           else begin
+-            model_solver = wdata[15:0] & 16'hF0FF;
++            model_solver = wdata[15:0] & SOLVER_BITS;
+             model_solver_open = 1'b0;
+           end
+         end
+@@ -1763,11 +1780,11 @@ module fce_tb;
+   endtask
+ 
+   // RUNS
+-  task automatic run_workload();
++  task automatic run_workload(input string name);
+     longint start;
+     logic [31:0] data;
+     figure_wanted = 1'b1;
+-    start_case("nominal", 1'b0);
++    start_case(name, 1'b0);
+     stream_print = 1'b1;
+     case_track_next = 0;
+     @(negedge core_clk);
+@@ -1779,7 +1796,7 @@ module fce_tb;
+     end
+     wait_done(4 * CONTROL_CYCLES);
+     stream_print = 1'b0;
+-    expect_estimates(case_frames, "workload");
++    expect_estimates(case_frames, name);
+     check_quiet_registers();
+ 
+     // right-hand side of the last frame
+@@ -2486,6 +2503,233 @@ module fce_tb;
+     check_quiet_registers();
+   endtask
+ 
++  // SECOND REVISION RUNS
++  // Frames of a case one at a time, each with its own SOLVER_CTRL written while the block is idle
++  task automatic case_frames_in_turn(input string where, input int earlier);
++    case_track_next = 0;
++    for (int k = 0; k < case_frames; k++) begin
++      if (case_varies)
++        reg_wr(R_SOLVER, {16'h0, case_settings(k)});
++      push_case_frame(k);
++      wait_done(4 * CONTROL_CYCLES);
++    end
++    case_track_next = -1;
++    expect_estimates(earlier + case_frames, where);
++    check_quiet_registers();
++  endtask
++
++  task automatic clear_currents();
++    @(negedge core_clk);
++    core_reset_pulse(RESET_LENGTH);
++    wait_core_live();
++    check_quiet_registers();
++  endtask
++
++  task automatic run_leave_k();
++    figure_wanted = 1'b1;
++    start_case("leave_k", 1'b0);
++    case_frames_in_turn("leave_k", estimates_done);
++
++    // the edge at other splits between LEAVE_K and the update shift
++    clear_currents();
++    start_case("leave_mask", 1'b1);
++    case_frames_in_turn("leave_mask", estimates_done);
++  endtask
++
++  task automatic run_leave_clamp();
++    figure_wanted = 1'b1;
++    start_case("leave_clamp", 1'b0);
++    case_frames_in_turn("leave_clamp", estimates_done);
++  endtask
++
++  task automatic push_case_words(input int k, input int count, input int last_at);
++    for (int j = 0; j < count; j++)
++      push_word(case_samples[64 * (k % case_frames) + j % 64][15:0], j == last_at);
++  endtask
++
++  // Discarded frames between the good ones carry samples that would move the currents.
++  task automatic run_leave_hold();
++    int first;
++    int framing;
++    int discarded;
++    figure_wanted = 1'b1;
++    start_case("leave_hold", 1'b0);
++    case_track_next = 0;
++    first = estimates_done;
++    framing = model_framing;
++    discarded = model_discarded;
++    push_case_frame(0);
++    wait_done(4 * CONTROL_CYCLES);
++
++    // early last
++    push_case_words(2, 40, 39);
++    push_case_frame(1);
++    wait_done(4 * CONTROL_CYCLES);
++
++    // missing last, then a whole frame taken while disabled
++    push_case_words(3, 64, -1);
++    push_case_words(2, 3, 2);
++    wait_queue_empty(1000);
++    reg_wr(R_CTRL, 32'h0);
++    push_case_frame(3);
++    wait_queue_empty(1000);
++    reg_wr(R_CTRL, 32'h1);
++    push_case_frame(2);
++    wait_done(4 * CONTROL_CYCLES);
++
++    // early last at word 63
++    push_case_words(1, 63, 62);
++    push_case_frame(3);
++    wait_done(4 * CONTROL_CYCLES);
++    expect_estimates(first + case_frames, "leave_hold");
++    if (model_framing != framing + 3 || model_discarded != discarded + 1)
++      fail("bench: leave_hold did not discard the frames it meant to");
++    check_quiet_registers();
++  endtask
++
++  // The next frame's SOLVER_CTRL is written inside the current frame, which must keep its own.
++  task automatic run_leave_switch();
++    logic [15:0] shifts;
++    int          first;
++    start_case("leave_switch", 1'b0);
++    case_track_next = 0;
++    first = estimates_done;
++    for (int k = 0; k < case_frames; k++) begin
++      push_case_frame(k);
++      if (k + 1 < case_frames) begin
++        case (k % 4)
++          0: wait_state(F_TAKE, 1, 2 * CONTROL_CYCLES);
++          1: wait_state(F_TAKE, 63, 2 * CONTROL_CYCLES);
++          2: wait_busy_cycles(600, 2 * CONTROL_CYCLES);
++          default: wait_estimate_word(30, 2 * CONTROL_CYCLES);
++        endcase
++        reg_wr(R_SOLVER, {16'h0, case_settings(k + 1)});
++      end
++      wait_done(4 * CONTROL_CYCLES);
++    end
++    case_track_next = -1;
++    expect_estimates(first + case_frames, "leave_switch");
++    check_quiet_registers();
++
++    // LEAVE_K written just around a frame start: the frame takes either value
++    shifts = case_settings(0) & 16'hF0FF;
++    for (int d = 0; d < 10; d++) begin
++      fork
++        reg_wr(R_SOLVER, {16'h0, shifts | 16'(((5 * d + 3) % 16) << 8)});
++        begin
++          wait (reg_req === 1'b1);
++          repeat (d) @(negedge core_clk);
++          push_case_frame(d);
++        end
++      join
++      wait_done(4 * CONTROL_CYCLES);
++    end
++    expect_estimates(first + case_frames + 10, "leave_switch");
++    check_quiet_registers();
++  endtask
++
++  // Words of case frame k under two settings, from the currents of the last estimate
++  function automatic bit settings_matter(input int k, input logic [15:0] first, input logic [15:0] second);
++    logic [31:0] words [0:52];
++    for (int b = 0; b < 7; b++)
++      for (int w = 0; w < 256; w++)
++        reference_bank[b][w] = image[b][w];
++    for (int j = 0; j < sensors; j++)
++      reference_samples[j] = case_samples[64 * (k % case_frames) + j][15:0];
++    for (int i = 0; i < filaments; i++)
++      reference_x[i] = model_x[i];
++    reference_frame(first);
++    for (int w = 0; w < words_per_estimate; w++)
++      words[w] = reference_words[w];
++    for (int i = 0; i < filaments; i++)
++      reference_x[i] = model_x[i];
++    reference_frame(second);
++    for (int w = 0; w < words_per_estimate; w++)
++      if (words[w] != reference_words[w])
++        return 1'b1;
++    return 1'b0;
++  endfunction
++
++  task automatic run_leave_regs();
++    logic [31:0] noise;
++    logic [15:0] shifts;
++    logic [15:0] now;
++    logic [15:0] next;
++    int          order [0:8];
++    int          pick;
++    int          first;
++    figure_wanted = 1'b1;
++    first = estimates_done;
++
++    // LEAVE_K reads back as written, alone and among noise in every other bit
++    for (int k = 0; k < 16; k++) begin
++      noise = random32(3);
++      reg_wr(R_SOLVER, {noise[31:12], 4'(k), noise[7:0]});
++      reg_peek(R_SOLVER);
++      reg_wr(R_SOLVER, 32'(k) << 8);
++      reg_peek(R_SOLVER);
++    end
++    clear_currents();
++    reg_peek(R_SOLVER);
++
++    // the copy is taken at a frame's first word: a write inside a frame waits for the next one
++    start_case("leave_k", 1'b0);
++    shifts = case_settings(0) & 16'hF0FF;
++    order = '{4, 13, 2, 9, 3, 15, 0, 11, 6};
++    now = shifts | 16'(order[0] << 8);
++    reg_wr(R_SOLVER, {16'h0, now});
++    for (int n = 0; n < 8; n++) begin
++      next = shifts | 16'(order[n + 1] << 8);
++      if (!settings_matter(n + 3, now, next))
++        fail($sformatf("bench: leave_k frame %0d gives the same words with SOLVER_CTRL %04h and %04h", n + 3, now, next));
++      push_case_frame(n + 3);
++      case (n % 4)
++        0: wait_state(F_TAKE, 1, 2 * CONTROL_CYCLES);
++        1: wait_state(F_TAKE, 63, 2 * CONTROL_CYCLES);
++        2: wait_busy_cycles(300, 2 * CONTROL_CYCLES);
++        default: wait_estimate_word(30, 2 * CONTROL_CYCLES);
++      endcase
++      reg_wr(R_SOLVER, {16'h0, next});
++      reg_peek(R_SOLVER);
++      wait_done(4 * CONTROL_CYCLES);
++      now = next;
++    end
++    push_case_frame(11);
++    wait_done(4 * CONTROL_CYCLES);
++    expect_estimates(first + 9, "leave_regs");
++
++    // back to 0 at a core reset, and the next frame runs with every field at 0
++    clear_currents();
++    reg_peek(R_SOLVER);
++    load_case("leave_mask");
++    check_reference();
++    load_banks(1'b0, 1'b1);
++    pick = -1;
++    for (int k = 0; k < case_frames && pick < 0; k++)
++      if (settings_matter(k, 16'h0000, 16'h0F00))
++        pick = k;
++    if (pick < 0)
++      fail("bench: no leave_mask frame gives other words with LEAVE_K 0 and 15");
++    reg_wr(R_CTRL, 32'h1);
++    push_case_frame(pick);
++    wait_done(4 * CONTROL_CYCLES);
++    expect_estimates(first + 10, "leave_regs after reset");
++    check_quiet_registers();
++  endtask
++
++  // Every second revision run but the workload, each from a core reset
++  task automatic run_leave();
++    run_leave_regs();
++    clear_currents();
++    run_leave_k();
++    clear_currents();
++    run_leave_hold();
++    clear_currents();
++    run_leave_clamp();
++    clear_currents();
++    run_leave_switch();
++  endtask
++
+   // WATCHDOG
+   initial begin : stopper
+     wait (stop_request);
+@@ -2500,7 +2744,8 @@ module fce_tb;
+   end
+ 
+   // MAIN
+-  string case_names [0:4] = '{"nominal", "extremes", "active_set", "settings", "carry"};
++  string case_names [0:10] = '{"nominal", "extremes", "active_set", "settings", "carry", "leave_k", "leave_mask",
++                               "leave_hold", "leave_clamp", "leave_switch", "leave_workload"};
+ 
+   initial begin : main
+     if (!$value$plusargs("test=%s", test_name))
+@@ -2529,6 +2774,13 @@ module fce_tb;
+       "cfg_reset":    watchdog_ns = 2.0e6;
+       "both_resets":  watchdog_ns = 1.5e6;
+       "settings":     watchdog_ns = 1.5e6;
++      "leave":          watchdog_ns = 6.0e6;
++      "leave_k":        watchdog_ns = 2.5e6;
++      "leave_hold":     watchdog_ns = 1.5e6;
++      "leave_clamp":    watchdog_ns = 1.5e6;
++      "leave_switch":   watchdog_ns = 2.0e6;
++      "leave_regs":     watchdog_ns = 1.5e6;
++      "leave_workload": watchdog_ns = 1.5e6;
+       default: ;
+     endcase
+ 
+@@ -2566,7 +2818,7 @@ module fce_tb;
+     reg_peek(R_BANK_ADDR);
+ 
+     case (test_name)
+-      "workload":     run_workload();
++      "workload":     run_workload("nominal");
+       "extremes":     run_extremes();
+       "reload":       run_reload();
+       "backpressure": run_backpressure();
+@@ -2575,6 +2827,13 @@ module fce_tb;
+       "cfg_reset":    run_cfg_reset();
+       "both_resets":  run_both_resets();
+       "settings":     run_settings();
++      "leave":          run_leave();
++      "leave_k":        run_leave_k();
++      "leave_hold":     run_leave_hold();
++      "leave_clamp":    run_leave_clamp();
++      "leave_switch":   run_leave_switch();
++      "leave_regs":     run_leave_regs();
++      "leave_workload": run_workload("leave_workload");
+       default:        fail($sformatf("unknown run +test=%s", test_name));
+     endcase
+     wait_cycles(20);
