@@ -116,4 +116,5 @@ A chip grid with a wider pitch must be checked again with the block's figures.
      - R006
 
 The drop is taken at 42.3 mW, the power of the workload at the typical corner.
-Current density in the straps and vias is not checked.
+Current density is checked on every rail, strap and via stack by ``make current-density``, at four times the workload's average current against the technology LEF's DC limits.
+The worst element, a Metal1 rail beside the clock trunk, is at 0.477 of its limit, so the grid carries up to 8.4 times the workload's average (run R007).

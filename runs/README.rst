@@ -79,5 +79,15 @@ Area is standard-cell area without fill, and overflow is the total of a scratch 
      - router 0, KLayout DRC pass
      - 922,376 without macros
      - ``r006_signoff.rst``
+   * - R007
+     - b5c5105, clean clone, RTL frozen at 423616d
+     - routed, GDS, views, whole sign-off run with the record and the outline goal, SIGNOFF PASS, own checks pass
+     - +0.357 (extracted)
+     - 0.000
+     - +0.030
+     - 0
+     - router 0, KLayout DRC pass
+     - 922,376 without macros
+     - ``r007_freeze_signoff.rst``
 
 The stream of the workload run is recorded in ``streams/``.
