@@ -4,7 +4,8 @@ R007: clean rebuild and sign-off at RTL freeze
 The RTL is frozen at commit 423616d.
 This run rebuilds the base block ``fce`` from a clean clone of commit b5c5105 and signs it off with the locked outline goal, the grid current-density check, the clock figures, the spare-sink check and the path reports that this freeze adds.
 ``make signoff RECORD=--record`` ran in the clone with 8 threads for the flow and 6 jobs for sign-off, in 6,374 s, and exited 0.
-The commits after b5c5105 change no stage input of the base (documents, the second revision's files, the view and report scripts), so they rebuild the same layout.
+The commits after b5c5105 touch documents, the second revision's files and the view script, and one base stage input: ``flow/synth.tcl`` now reads the RTL with ``--ignore-assertions`` for the second revision's assertion.
+The base's synthesized netlist with that change is byte-identical to R007's (checked with ``md5sum``), so the later stages rebuild the same layout.
 
 .. image:: images/r007_layout.png
    :width: 100%
