@@ -166,7 +166,7 @@ $(VIEWS)/fce_%.sdc: $(BUILD)/final.odb flow/views.tcl flow/settings.tcl $(SDC_FI
 SIGNOFF_JOBS ?= 6
 RECORD ?=
 .PHONY: signoff final-checks scan-flush-final reset-sim-final sram-pins-final targets-final antenna-strict antenna-selftest \
-  current-density current-density-selftest clock-report spare-sinks spare-sinks-selftest final-paths pictures
+  current-density current-density-selftest clock-report spare-sinks spare-sinks-selftest final-paths pictures density
 
 signoff: gds views
 	@status=0; \
@@ -176,7 +176,7 @@ signoff: gds views
 	exit $$status
 
 final-checks: scan-flush-final reset-sim-final sram-pins-final targets-final antenna-strict \
-  current-density current-density-selftest clock-report spare-sinks spare-sinks-selftest final-paths pictures
+  current-density current-density-selftest clock-report spare-sinks spare-sinks-selftest final-paths pictures density
 
 scan-flush-final: $(BUILD)/final.odb
 	SCAN_FLUSH_DIR=build/checks/flush_final scripts/scan_flush.sh $(BUILD)/final.odb $(BUILD)/reports/scan_chains.txt
@@ -319,3 +319,11 @@ eco-early: $(ECO_BUILD)/1_synth.v
 	signoff run signoff/fce_eco.toml --early $(ECO_BUILD)/1_synth.v -j $(NUM_THREADS)
 
 eco-ci: signoff-ci-eco eco-stream eco-early
+
+# LAYER DENSITY
+# Merged area of each drawn layer over the die, which the chip's fill must
+# bring to the kit's density rules.
+.PHONY: density
+
+density: $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/layer_density.py $(BUILD)/final.gds $(BUILD)/reports/density.txt

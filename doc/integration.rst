@@ -118,3 +118,36 @@ A chip grid with a wider pitch must be checked again with the block's figures.
 The drop is taken at 42.3 mW, the power of the workload at the typical corner.
 Current density is checked on every rail, strap and via stack by ``make current-density``, at four times the workload's average current against the technology LEF's DC limits.
 The worst element, a Metal1 rail beside the clock trunk, is at 0.477 of its limit, so the grid carries up to 8.4 times the workload's average (run R007).
+
+Fill and density
+----------------
+
+The block has no metal or Activ fill of its own, because the kit's density rules are judged on the chip.
+The merged area of each layer over the die (``make density``, on the GDS of run R007) is what the chip's fill starts from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density
+   * - Activ
+     - 33.5%
+   * - GatPoly
+     - 23.4%
+   * - Metal1
+     - 26.5%
+   * - Metal2
+     - 14.6%
+   * - Metal3
+     - 17.8%
+   * - Metal4
+     - 13.7%
+   * - Metal5
+     - 11.1%
+   * - TopMetal1
+     - 5.6%
+   * - TopMetal2
+     - 0%
+
+The SRAM macros are counted with their own drawn layers.
+
