@@ -1,17 +1,27 @@
 NUM_THREADS ?= 8
-DESIGN_JSON ?= designs/fce.json
-export NUM_THREADS DESIGN_JSON
+export NUM_THREADS
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-BUILD := build/fce
-LOGS := $(BUILD)/logs
-design = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(1)))' $(DESIGN_JSON))
-RTL := $(call design,["files"])
-SDC_FILES ?= $(call design,["flow"]["sdc"])
-export SDC_FILES
+# REVISIONS
+# The base fce is built stage by stage in build/fce. The second revision
+# fce_eco is an ECO on the base's final database, in build/fce_eco.
+# REVISION selects the one that the views, sign-off and final checks judge.
+REVISION ?= fce
+BASE := build/fce
+BUILD := build/$(REVISION)
+LOGS := $(BASE)/logs
+design = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' designs/$(1).json)
+RTL := $(call design,fce,["files"])
+BASE_SDC := $(call design,fce,["flow"]["sdc"])
+SDC_FILES := $(call design,$(REVISION),["flow"]["sdc"])
+BASE_ENV := DESIGN=fce DESIGN_JSON=designs/fce.json SDC_FILES="$(BASE_SDC)"
+DESIGN := $(REVISION)
+DESIGN_JSON := designs/$(REVISION).json
+export DESIGN DESIGN_JSON SDC_FILES
+SIGNOFF_DIR := build/signoff/$(if $(filter fce,$(REVISION)),full,eco_full)
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 COMMON := flow/settings.tcl flow/common.tcl
@@ -21,64 +31,64 @@ YOSYS := TMPDIR=/tmp yosys -c
 
 .PHONY: synth floorplan scan pdn place stitch repair detail_place flow-ci clean FORCE
 
-synth: $(BUILD)/1_synth.v
-floorplan: $(BUILD)/2_floorplan.odb
-scan: $(BUILD)/3_scan.odb
-pdn: $(BUILD)/4_pdn.odb
-place: $(BUILD)/5_place.odb
-stitch: $(BUILD)/5_1_stitch.odb
-repair: $(BUILD)/6_repair.odb
-detail_place: $(BUILD)/7_detail_place.odb
+synth: $(BASE)/1_synth.v
+floorplan: $(BASE)/2_floorplan.odb
+scan: $(BASE)/3_scan.odb
+pdn: $(BASE)/4_pdn.odb
+place: $(BASE)/5_place.odb
+stitch: $(BASE)/5_1_stitch.odb
+repair: $(BASE)/6_repair.odb
+detail_place: $(BASE)/7_detail_place.odb
 flow-ci: place
 
 # STAGES
 # Each stage depends on a hash of its inputs, which flow/hash.sh rewrites only
 # when their content changes.
 define stage
-$(BUILD)/$(1).hash: $(3) FORCE
+$(BASE)/$(1).hash: $(3) FORCE
 	@mkdir -p $(LOGS)
 	@flow/hash.sh $$@ $(4) $(3)
 
-$(2): $(BUILD)/$(1).hash
+$(2): $(BASE)/$(1).hash
 	@echo "== $(1)"
 	@SECONDS=0; $(5) 2>&1 | tee $(LOGS)/$(1).log && echo "$(1) took $$$$SECONDS s" | tee -a $(LOGS)/$(1).log
 endef
 
-$(eval $(call stage,synth,$(BUILD)/1_synth.v,,flow/synth.tcl flow/settings.tcl $(DESIGN_JSON) $(RTL),\
-  $(YOSYS) flow/synth.tcl))
-$(eval $(call stage,floorplan,$(BUILD)/2_floorplan.odb,$(BUILD)/1_synth.v,flow/floorplan.tcl $(COMMON) $(SDC_FILES),\
-  $(OPENROAD) flow/floorplan.tcl))
-$(eval $(call stage,scan,$(BUILD)/3_scan.odb,$(BUILD)/2_floorplan.odb,flow/scan.tcl $(COMMON) $(SDC_FILES),\
-  $(OPENROAD) flow/scan.tcl))
-$(eval $(call stage,pdn,$(BUILD)/4_pdn.odb,$(BUILD)/3_scan.odb,flow/pdn.tcl $(COMMON) $(SDC_FILES),\
-  $(OPENROAD) flow/pdn.tcl))
-$(eval $(call stage,place,$(BUILD)/5_place.odb,$(BUILD)/4_pdn.odb,flow/place.tcl flow/picture.py $(COMMON) $(SDC_FILES),\
-  $(OPENROAD) flow/place.tcl))
-$(eval $(call stage,stitch,$(BUILD)/5_1_stitch.odb,$(BUILD)/5_place.odb,flow/stitch.tcl $(COMMON) $(SDC_FILES),\
-  $(OPENROAD) flow/stitch.tcl))
-$(eval $(call stage,repair,$(BUILD)/6_repair.odb,$(BUILD)/5_1_stitch.odb,flow/repair.tcl flow/picture.py $(COMMON) $(SDC_FILES),\
-  $(OPENROAD) flow/repair.tcl))
-$(eval $(call stage,detail_place,$(BUILD)/7_detail_place.odb,$(BUILD)/6_repair.odb,flow/detail_place.tcl flow/picture.py $(COMMON) $(SDC_FILES),\
-  $(OPENROAD) flow/detail_place.tcl))
+$(eval $(call stage,synth,$(BASE)/1_synth.v,,flow/synth.tcl flow/settings.tcl designs/fce.json $(RTL),\
+  $(BASE_ENV) $(YOSYS) flow/synth.tcl))
+$(eval $(call stage,floorplan,$(BASE)/2_floorplan.odb,$(BASE)/1_synth.v,flow/floorplan.tcl $(COMMON) $(BASE_SDC),\
+  $(BASE_ENV) $(OPENROAD) flow/floorplan.tcl))
+$(eval $(call stage,scan,$(BASE)/3_scan.odb,$(BASE)/2_floorplan.odb,flow/scan.tcl $(COMMON) $(BASE_SDC),\
+  $(BASE_ENV) $(OPENROAD) flow/scan.tcl))
+$(eval $(call stage,pdn,$(BASE)/4_pdn.odb,$(BASE)/3_scan.odb,flow/pdn.tcl $(COMMON) $(BASE_SDC),\
+  $(BASE_ENV) $(OPENROAD) flow/pdn.tcl))
+$(eval $(call stage,place,$(BASE)/5_place.odb,$(BASE)/4_pdn.odb,flow/place.tcl flow/picture.py $(COMMON) $(BASE_SDC),\
+  $(BASE_ENV) $(OPENROAD) flow/place.tcl))
+$(eval $(call stage,stitch,$(BASE)/5_1_stitch.odb,$(BASE)/5_place.odb,flow/stitch.tcl $(COMMON) $(BASE_SDC),\
+  $(BASE_ENV) $(OPENROAD) flow/stitch.tcl))
+$(eval $(call stage,repair,$(BASE)/6_repair.odb,$(BASE)/5_1_stitch.odb,flow/repair.tcl flow/picture.py $(COMMON) $(BASE_SDC),\
+  $(BASE_ENV) $(OPENROAD) flow/repair.tcl))
+$(eval $(call stage,detail_place,$(BASE)/7_detail_place.odb,$(BASE)/6_repair.odb,flow/detail_place.tcl flow/picture.py $(COMMON) $(BASE_SDC),\
+  $(BASE_ENV) $(OPENROAD) flow/detail_place.tcl))
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BASE)
 
 # REPORTS AND CHECKS
 .PHONY: loop-report scan-flush targets early bench stream model-test signoff-ci sram-pins reset-sim test
 
-loop-report: $(BUILD)/7_detail_place.odb
-	$(OPENROAD) flow/report_loop.tcl
+loop-report: $(BASE)/7_detail_place.odb
+	$(BASE_ENV) $(OPENROAD) flow/report_loop.tcl
 
 # Each chain shifts a known pattern from scan_in to scan_out, in simulation of a netlist written from the database
-scan-flush: $(BUILD)/7_detail_place.odb
-	scripts/scan_flush.sh $(BUILD)/7_detail_place.odb $(BUILD)/reports/scan_chains.txt
+scan-flush: $(BASE)/7_detail_place.odb
+	scripts/scan_flush.sh $(BASE)/7_detail_place.odb $(BASE)/reports/scan_chains.txt
 
-targets: $(BUILD)/5_place.odb
-	ODB=$(BUILD)/5_place.odb $(OPENROAD) flow/check_targets.tcl
+targets: $(BASE)/5_place.odb
+	$(BASE_ENV) ODB=$(BASE)/5_place.odb $(OPENROAD) flow/check_targets.tcl
 
-early: $(BUILD)/5_place.odb
-	signoff run signoff/fce.toml --early $(BUILD)/5_place.odb -j $(NUM_THREADS)
+early: $(BASE)/5_place.odb
+	signoff run signoff/fce.toml --early $(BASE)/5_place.odb -j $(NUM_THREADS)
 
 bench:
 	python3 scripts/run_bench.py --jobs $(NUM_THREADS)
@@ -96,35 +106,35 @@ signoff-ci:
 	signoff run signoff/fce.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/ci
 
 # SRAM pins never fed by an asynchronously reset flop, checked on the synthesized netlist
-sram-pins: $(BUILD)/1_synth.v
-	NETLIST=$(BUILD)/1_synth.v $(OPENROAD) scripts/check_sram_pins.tcl
+sram-pins: $(BASE)/1_synth.v
+	$(BASE_ENV) NETLIST=$(BASE)/1_synth.v $(OPENROAD) scripts/check_sram_pins.tcl
 
 # No control output unknown after reset, in four-state simulation
-reset-sim: $(BUILD)/1_synth.v
+reset-sim: $(BASE)/1_synth.v
 	scripts/reset_sim.sh rtl
-	scripts/reset_sim.sh netlist $(BUILD)/1_synth.v
+	scripts/reset_sim.sh netlist $(BASE)/1_synth.v
 
 test: model-test signoff-ci stream flow-ci sram-pins reset-sim targets early antenna-selftest eco-ci
 
 # CLOCK TREE, ROUTING AND GDS
 .PHONY: cts groute route final gds
 
-cts: $(BUILD)/8_cts.odb
-groute: $(BUILD)/9_groute.odb
-route: $(BUILD)/10_route.odb
+cts: $(BASE)/8_cts.odb
+groute: $(BASE)/9_groute.odb
+route: $(BASE)/10_route.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-$(eval $(call stage,cts,$(BUILD)/8_cts.odb,$(BUILD)/7_detail_place.odb,flow/cts.tcl $(COMMON) $(SDC_FILES),\
-  $(OPENROAD) flow/cts.tcl))
-$(eval $(call stage,groute,$(BUILD)/9_groute.odb,$(BUILD)/8_cts.odb,flow/groute.tcl flow/picture.py $(COMMON) $(SDC_FILES),\
-  $(OPENROAD) flow/groute.tcl))
-$(eval $(call stage,route,$(BUILD)/10_route.odb,$(BUILD)/9_groute.odb,flow/route.tcl $(COMMON) $(SDC_FILES),\
-  $(OPENROAD) flow/route.tcl))
-$(eval $(call stage,final,$(BUILD)/final.odb,$(BUILD)/10_route.odb,flow/final.tcl flow/picture.py $(COMMON) $(SDC_FILES),\
-  $(OPENROAD) flow/final.tcl))
-$(eval $(call stage,gds,$(BUILD)/final.gds,$(BUILD)/final.odb,flow/gds.py,\
-  klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd out=$(BUILD)/final.gds))
+$(eval $(call stage,cts,$(BASE)/8_cts.odb,$(BASE)/7_detail_place.odb,flow/cts.tcl $(COMMON) $(BASE_SDC),\
+  $(BASE_ENV) $(OPENROAD) flow/cts.tcl))
+$(eval $(call stage,groute,$(BASE)/9_groute.odb,$(BASE)/8_cts.odb,flow/groute.tcl flow/picture.py $(COMMON) $(BASE_SDC),\
+  $(BASE_ENV) $(OPENROAD) flow/groute.tcl))
+$(eval $(call stage,route,$(BASE)/10_route.odb,$(BASE)/9_groute.odb,flow/route.tcl $(COMMON) $(BASE_SDC),\
+  $(BASE_ENV) $(OPENROAD) flow/route.tcl))
+$(eval $(call stage,final,$(BASE)/final.odb,$(BASE)/10_route.odb,flow/final.tcl flow/picture.py $(COMMON) $(BASE_SDC),\
+  $(BASE_ENV) $(OPENROAD) flow/final.tcl))
+$(eval $(call stage,gds,$(BASE)/final.gds,$(BASE)/final.odb,flow/gds.py,\
+  klayout -zz -r flow/gds.py -rd def_file=$(BASE)/final.def -rd out=$(BASE)/final.gds))
 
 # HAND-OFF VIEWS
 # Each Liberty view is written in a session of its own corner.
@@ -165,24 +175,31 @@ $(VIEWS)/fce_%.sdc: $(BUILD)/final.odb flow/views.tcl flow/settings.tcl $(SDC_FI
 # of them failed. RECORD=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 RECORD ?=
-.PHONY: signoff final-checks scan-flush-final reset-sim-final sram-pins-final targets-final antenna-strict antenna-selftest \
+.PHONY: signoff signoff-revision final-checks scan-flush-final reset-sim-final sram-pins-final targets-final antenna-strict antenna-selftest \
   current-density current-density-selftest clock-report spare-sinks spare-sinks-selftest final-paths pictures density
 
-signoff: gds views
+# Both revisions, the base first, since the ECO starts from its database
+signoff:
 	@status=0; \
-	signoff run signoff/fce.toml $(RECORD) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory -k final-checks || status=1; \
+	$(MAKE) --no-print-directory REVISION=fce signoff-revision || status=1; \
+	$(MAKE) --no-print-directory REVISION=fce_eco signoff-revision || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed, see above"; fi; \
+	exit $$status
+
+signoff-revision: gds views
+	@status=0; \
+	signoff run signoff/$(REVISION).toml $(RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k final-checks || status=1; \
 	exit $$status
 
 final-checks: scan-flush-final reset-sim-final sram-pins-final targets-final antenna-strict \
   current-density current-density-selftest clock-report spare-sinks spare-sinks-selftest final-paths pictures density
 
 scan-flush-final: $(BUILD)/final.odb
-	SCAN_FLUSH_DIR=build/checks/flush_final scripts/scan_flush.sh $(BUILD)/final.odb $(BUILD)/reports/scan_chains.txt
+	SCAN_FLUSH_DIR=build/checks/$(REVISION)/flush_final scripts/scan_flush.sh $(BUILD)/final.odb $(BUILD)/reports/scan_chains.txt
 
 reset-sim-final: $(BUILD)/final.odb
-	RESET_SIM_DIR=build/checks/reset_sim/final scripts/reset_sim.sh netlist $(BUILD)/final.v
+	RESET_SIM_DIR=build/checks/$(REVISION)/reset_sim scripts/reset_sim.sh netlist $(BUILD)/final.v
 
 sram-pins-final: $(BUILD)/final.odb
 	NETLIST=$(BUILD)/final.v $(OPENROAD) scripts/check_sram_pins.tcl
@@ -191,7 +208,7 @@ targets-final: $(BUILD)/final.odb
 	ODB=$(BUILD)/final.odb $(OPENROAD) flow/check_targets.tcl
 
 antenna-strict: $(BUILD)/final.gds
-	scripts/antenna_strict.sh $(BUILD)/final.gds build/checks/antenna
+	scripts/antenna_strict.sh $(BUILD)/final.gds build/checks/$(REVISION)/antenna
 
 # The strict antenna check must fail on an inverter with a large plate on its input.
 antenna-selftest:
@@ -211,24 +228,24 @@ antenna-selftest:
 # 1,505 of 2,740 cycles of a frame, and the peak factor of 4 covers that and
 # every lane and SRAM switching in the same cycles.
 PEAK_FACTOR ?= 4
-IR_DIR ?= build/signoff/full/ir
+IR_DIR ?= $(SIGNOFF_DIR)/ir
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CURRENT_DENSITY = openroad -python -exit scripts/check_current_density.py --odb $(BUILD)/final.odb --tech-lef $(TECH_LEF) \
   --peak-factor $(PEAK_FACTOR)
 
 current-density: $(BUILD)/final.odb
-	@mkdir -p build/checks/current
+	@mkdir -p build/checks/$(REVISION)/current
 	$(CURRENT_DENSITY) --currents VDD=$(IR_DIR)/VDD.current.csv VSS=$(IR_DIR)/VSS.current.csv \
-	  --report build/checks/current/report.txt
+	  --report build/checks/$(REVISION)/current/report.txt
 
 # The check must fail when one Metal1 rail segment carries 2 mA.
 current-density-selftest: $(BUILD)/final.odb
-	@mkdir -p build/checks/current_bad
-	python3 scripts/current_density_bad.py $(IR_DIR)/VDD.current.csv build/checks/current_bad/VDD.current.csv
-	@$(CURRENT_DENSITY) --currents VDD=build/checks/current_bad/VDD.current.csv VSS=$(IR_DIR)/VSS.current.csv \
-	  --report build/checks/current_bad/report.txt > build/checks/current_bad/verdict.txt 2>&1 || true
-	@tail -3 build/checks/current_bad/verdict.txt
-	@grep -q "^CURRENT DENSITY FAIL" build/checks/current_bad/verdict.txt \
+	@mkdir -p build/checks/$(REVISION)/current_bad
+	python3 scripts/current_density_bad.py $(IR_DIR)/VDD.current.csv build/checks/$(REVISION)/current_bad/VDD.current.csv
+	@$(CURRENT_DENSITY) --currents VDD=build/checks/$(REVISION)/current_bad/VDD.current.csv VSS=$(IR_DIR)/VSS.current.csv \
+	  --report build/checks/$(REVISION)/current_bad/report.txt > build/checks/$(REVISION)/current_bad/verdict.txt 2>&1 || true
+	@tail -3 build/checks/$(REVISION)/current_bad/verdict.txt
+	@grep -q "^CURRENT DENSITY FAIL" build/checks/$(REVISION)/current_bad/verdict.txt \
 	  || { echo "current-density-selftest: the check did not fail the overloaded rail"; exit 1; }
 	@echo "current-density-selftest: the check failed the overloaded rail, as it must"
 
@@ -260,17 +277,18 @@ clock-report: $(BUILD)/final.odb
 
 spare-sinks: $(BUILD)/final.odb
 	@status=0; for corner in slow fast; do \
-	  SPARE_WIRE_FF=$(SPARE_WIRE_FF) CORNER=$$corner $(OPENROAD) scripts/check_spare_sinks.tcl || status=1; \
+	  SPARE_FLOPS=$(if $(filter fce,$(REVISION)),4,0) SPARE_WIRE_FF=$(SPARE_WIRE_FF) CORNER=$$corner \
+	    $(OPENROAD) scripts/check_spare_sinks.tcl || status=1; \
 	done; exit $$status
 
 # The check must fail a leaf that already carries the four added flops.
 spare-sinks-selftest: $(BUILD)/final.odb
-	@mkdir -p build/checks/spare_bad
-	BAD_ODB=build/checks/spare_bad/final_bad.odb $(OPENROAD) scripts/spare_sinks_bad_db.tcl
-	@ODB=build/checks/spare_bad/final_bad.odb CORNER=slow $(OPENROAD) scripts/check_spare_sinks.tcl \
-	  > build/checks/spare_bad/verdict.txt 2>&1 || true
-	@grep -E "FAIL|PASS|Error" build/checks/spare_bad/verdict.txt
-	@grep -q "FAIL fanout" build/checks/spare_bad/verdict.txt && grep -q "^FAIL:" build/checks/spare_bad/verdict.txt \
+	@mkdir -p build/checks/$(REVISION)/spare_bad
+	BAD_ODB=build/checks/$(REVISION)/spare_bad/final_bad.odb $(OPENROAD) scripts/spare_sinks_bad_db.tcl
+	@ODB=build/checks/$(REVISION)/spare_bad/final_bad.odb CORNER=slow $(OPENROAD) scripts/check_spare_sinks.tcl \
+	  > build/checks/$(REVISION)/spare_bad/verdict.txt 2>&1 || true
+	@grep -E "FAIL|PASS|Error" build/checks/$(REVISION)/spare_bad/verdict.txt
+	@grep -q "FAIL fanout" build/checks/$(REVISION)/spare_bad/verdict.txt && grep -q "^FAIL:" build/checks/$(REVISION)/spare_bad/verdict.txt \
 	  || { echo "spare-sinks-selftest: the check did not fail the full leaf"; exit 1; }
 	@echo "spare-sinks-selftest: the check failed the full leaf, as it must"
 
@@ -297,7 +315,7 @@ eco-src:
 # LEAVE_K = 10 the second revision's own record.
 ECO_BUILD := build/fce_eco
 ECO_ENV := DESIGN=fce_eco DESIGN_JSON=designs/fce_eco.json
-.PHONY: eco-bench eco-stream signoff-ci-eco eco-synth eco-early eco-ci
+.PHONY: eco-bench eco-stream signoff-ci-eco eco-synth eco-early eco-ci eco
 
 eco-bench: eco-src
 	python3 scripts/run_bench.py --design designs/fce_eco.json --jobs $(NUM_THREADS) --out build/ecobench/all
@@ -311,9 +329,20 @@ signoff-ci-eco: eco-src
 	signoff run signoff/fce_eco.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/eco_ci
 
 eco-synth: $(ECO_BUILD)/1_synth.v
+eco: $(ECO_BUILD)/final.odb
 
 $(eval $(call stage,eco_synth,$(ECO_BUILD)/1_synth.v,,flow/synth.tcl flow/settings.tcl designs/fce_eco.json $(wildcard rtl/*.sv) eco/rtl.patch,\
   $(MAKE) --no-print-directory eco-src && $(ECO_ENV) $(YOSYS) flow/synth.tcl))
+
+# SECOND REVISION: ECO
+# The patch is copied into the base's final database, placed, repaired,
+# routed incrementally and filled; the stage writes the GDS too.
+ECO_SDC := $(call design,fce_eco,["flow"]["sdc"])
+
+$(eval $(call stage,eco,$(ECO_BUILD)/final.odb,$(BASE)/final.odb $(ECO_BUILD)/1_synth.v,flow/eco.py flow/gds.py $(COMMON) $(ECO_SDC),\
+  $(ECO_ENV) SDC_FILES="$(ECO_SDC)" openroad -python -exit -threads $(NUM_THREADS) flow/eco.py))
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb ;
 
 eco-early: $(ECO_BUILD)/1_synth.v
 	signoff run signoff/fce_eco.toml --early $(ECO_BUILD)/1_synth.v -j $(NUM_THREADS)

@@ -16,7 +16,9 @@ foreach file [list $odb_file $spef_file $sdc_file] {
 
 # LIMITS
 set max_fanout 8 ;# Liberty's default_max_fanout, which binds clocks too
-set added_flops 4
+# On the second revision the spare sinks are taken, so nothing is added and
+# every leaf, with the LEAVE_K flops on it, must be within the bounds.
+set added_flops [expr { [info exists ::env(SPARE_FLOPS)] ? $::env(SPARE_FLOPS) : 4 }]
 set flop_master sg13g2_sdfrbpq_1
 set wire_allowance [expr { [info exists ::env(SPARE_WIRE_FF)] ? $::env(SPARE_WIRE_FF) : 2.0 }] ;# fF of wire per added flop, 10 um at 0.2 fF/um
 set slew_limit(slow) 0.23 ;# ns, 0.15 ns at typical
@@ -75,7 +77,11 @@ proc measure { net } {
 # LEAVES
 # Every net on the clock pin of SOLVER_CTRL and of its frame-start copy.
 set leaves {}
-foreach pattern {u_regs.solver_fields*_reg u_regs.frame_solver_fields*_reg u_regs.frame_enable_reg} {
+set patterns {u_regs.solver_fields*_reg u_regs.frame_solver_fields*_reg u_regs.frame_enable_reg}
+if { $added_flops == 0 } {
+  lappend patterns u_regs.leave_k*_reg u_regs.frame_leave_k*_reg
+}
+foreach pattern $patterns {
   set cells [get_cells -quiet $pattern]
   if { [llength $cells] == 0 } {
     error "no flop matches $pattern"
@@ -183,7 +189,7 @@ foreach name $leaves {
     error "$name: the model set back gives slew $slew_restored ns and latency $latest_restored ns\
       for $slew_before ns and $latest_before ns from the SPEF"
   }
-  if { $driver_after <= $driver_before + 0.001 } {
+  if { $added_flops > 0 && $driver_after <= $driver_before + 0.001 } {
     error "$name: the added load left the driver's slew at $driver_after ns"
   }
   set fanout_after [expr { $fanout + $added_flops }]
@@ -204,6 +210,8 @@ foreach name $leaves {
   }
   if { [llength $problems] == 0 } {
     incr usable($gate)
+  } elseif { $added_flops == 0 && "fanout" ni $problems } {
+    incr failures
   }
   lappend slew_rise [expr { $slew_after - $slew_before }]
   puts [format "%-28s %-34s %6d %6d %9.3f %9.3f %9.3f %+9.3f  %s" $name \
