@@ -52,6 +52,31 @@ All signal pins are 0.2 um wide on a 1.92 um pitch.
 The register port, both clocks, both resets and the scan ports are on the west edge on Metal3.
 No pin is on the east edge.
 
+Clock latency
+-------------
+
+The chip's clock tree must deliver each clock to the block's port, and the block's own tree adds its insertion delay behind it.
+The mean arrival at the block's registers, which the port budgets count from, is (sign-off, run R007):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``core_clk``
+     - 3.218 ns
+     - 2.052 ns
+     - 1.420 ns
+   * - ``cfg_clk``
+     - 0.618 ns
+     - 0.393 ns
+     - 0.266 ns
+
+The registers of ``core_clk`` spread 0.346 ns about that mean at slow, and the SRAM clock pins lie within it (``make clock-report``).
+The second revision keeps the clock tree of the base, so the figures hold for both.
+
 Timing budgets at the boundary
 ------------------------------
 
@@ -150,4 +175,23 @@ The merged area of each layer over the die (``make density``, on the GDS of run 
      - 0%
 
 The SRAM macros are counted with their own drawn layers.
+
+Revisions
+---------
+
+Two revisions ship, ``fce`` and ``fce_eco``.
+They have the same ports, pins, pin order, outline, clock tree, macros and power grid, so the pin orders above and the chip's grid serve both.
+They differ only in ``SOLVER_CTRL[11:8]``, which reads 0 in ``fce`` and is the ``LEAVE_K`` field in ``fce_eco`` (``interface.rst``).
+With ``LEAVE_K`` at its reset value of 0, ``fce_eco`` gives the same estimate stream as ``fce``, cycle for cycle.
+Inside the block, ``fce_eco`` has eight more flops in the register block, a threshold compare beside the solver's shifter, and a two-cycle setup exception from the frame-start copy of ``SOLVER_CTRL`` to the lanes in its functional constraints.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the base into ``build/fce/views``, and ``make views REVISION=fce_eco`` those of the second revision into ``build/fce_eco/views``:
+
+- ``fce.gds`` and an abstract ``fce.lef``;
+- ``fce_slow.lib`` and ``fce_fast.lib``, each written in a session of its own corner from the functional constraints without the port driving cell;
+- the netlist ``fce.v`` and the SPEF of each corner;
+- ``fce_func.sdc`` and ``fce_shift.sdc``, written on the routed tree with every port delay resolved against its reference register pin, so they need nothing from the block's build machine.
 
