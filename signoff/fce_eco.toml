@@ -106,12 +106,45 @@ reason = "the flops are swapped for scan flops and stitched into eight chains af
 [frozen]
 start = "build/fce/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["TopMetal1", "via"]
+layers = ["TopMetal1", "TopVia1"]
+# except list, written by scripts/eco_frozen_except.py from the ECO stage's cell list
 except = [
-  "u_regs.leave_k[0]_reg", "u_regs.leave_k[1]_reg", "u_regs.leave_k[2]_reg", "u_regs.leave_k[3]_reg",
-  "u_regs.frame_leave_k[0]_reg", "u_regs.frame_leave_k[1]_reg", "u_regs.frame_leave_k[2]_reg", "u_regs.frame_leave_k[3]_reg",
+  "u_regs.leave_k[0]_reg",
+  "u_regs.leave_k[1]_reg",
+  "u_regs.leave_k[2]_reg",
+  "u_regs.leave_k[3]_reg",
+  "u_regs.frame_leave_k[0]_reg",
+  "u_regs.frame_leave_k[1]_reg",
+  "u_regs.frame_leave_k[2]_reg",
+  "u_regs.frame_leave_k[3]_reg",
+  "_090997_",
+  "_141466_",
+  "_141556_",
+  "_141577_",
+  "_141590_",
+  "_141613_",
+  "_141634_",
+  "_141655_",
+  "_141676_",
+  "_141718_",
+  "_141748_",
+  "_141760_",
+  "_141771_",
+  "_141775_",
+  "_141777_",
+  "_151803_",
+  "_151805_",
+  "_151808_",
+  "_151810_",
+  "_151812_",
+  "_151822_",
+  "_151824_",
+  "_151827_",
+  "_151829_",
+  "_151831_",
 ]
-reason = "the eight LEAVE_K flops of the second revision join the clock tree on the spare sinks that the base kept for them"
+# end of except list
+reason = "the eight LEAVE_K flops of the second revision join the clock tree on the spare sinks that the base kept for them, and the ECO removes the base cells of the logic it replaces and moves the few cells that legalization of the new cells displaces"
 
 [[goal]]
 figure = "eco_cells_changed"
