@@ -1689,7 +1689,7 @@ with open(f"{report_dir}/eco_summary.txt", "w") as channel:
     for nets_changed, net, inverted, decision, targets in patch.changes:
         what = f"as {'the complement of ' if inverted else ''}synthesized net {net}" if net else "from the synthesized cone"
         shown = " ".join(nets_changed[:4]) + (f" and {len(nets_changed) - 4} more" if len(nets_changed) > 4 else "")
-        channel.write(f"  {shown}: driven {what}, by {decision}\n")
+        channel.write(f"  {shown}: driven {what}, {'' if net is None else 'by '}{decision}\n")
     channel.write(f"\nThe database matches the synthesized netlist at {len(patch.synthesized_simulation.points)} compare "
                   f"points on {64 * words} patterns not used for the patch.\n\nNew registers:\n")
     for name in new_registers:
