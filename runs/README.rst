@@ -89,5 +89,15 @@ Area is standard-cell area without fill, and overflow is the total of a scratch 
      - router 0, KLayout DRC pass
      - 922,376 without macros
      - ``r007_freeze_signoff.rst``
+   * - R008
+     - 7873509, ``fce_eco`` on R007's database
+     - ECO routed, GDS; sign-off subset (equiv, frozen, slack and 17 more pass; bench, DRC, LVS and the rest not run)
+     - +0.403 (extracted)
+     - 0.000
+     - +0.030
+     - 0
+     - router 0; KLayout DRC not run on this database
+     - 924,960 without macros
+     - ``r008_eco_first.rst``
 
-The stream of the workload run is recorded in ``streams/``.
+The stream of the workload run is recorded in ``streams/``, with the second revision's workload at ``LEAVE_K`` = 10 beside it.
