@@ -2,7 +2,8 @@
 set -euo pipefail
 
 root=$(realpath "$(dirname "$0")/..")
-out=${CLOCK_REPORT_DIR:-$root/build/fce/reports/clock}
+design=${DESIGN:-fce}
+out=${CLOCK_REPORT_DIR:-$root/build/$design/reports/clock}
 threads=${NUM_THREADS:-4}
 sessions="slow/func slow/shift fast/func fast/shift"
 mkdir -p "$out"
@@ -40,7 +41,7 @@ for session in $sessions; do
   files+=("$out/figures_${session/\//_}.txt")
 done
 {
-  echo "Clock figures on build/fce/final.odb with its extracted parasitics, one session per corner and mode."
+  echo "Clock figures on build/$design/final.odb with its extracted parasitics, one session per corner and mode."
   echo "Latencies are from the clock port at the rising edge, the mean of early and late (ns)."
   echo
   awk -F '\t' -v header="$sessions" '

@@ -2,7 +2,12 @@
 set -o pipefail
 cd "$(dirname "$0")/.."
 
-report_dir=${REPORT_DIR:-build/fce/reports}
+# DESIGN selects the revision (fce or fce_eco), and SDC_FILES its functional
+# constraints, as make exports them; the second revision's add its multicycle
+# exception.
+design=${DESIGN:-fce}
+func_sdc=${SDC_FILES:-constraints/fce_func.sdc}
+report_dir=${REPORT_DIR:-build/$design/reports}
 log_dir=$report_dir/logs
 mkdir -p "$log_dir"
 export REPORT_DIR=$report_dir
@@ -32,7 +37,8 @@ session() {
 pids=()
 for mode in func shift; do
   for corner in slow fast; do
-    session "paths_${mode}_$corner" 1 scripts/worst_paths.tcl SDC_FILES=constraints/fce_$mode.sdc CORNER=$corner &
+    sdc=$([ "$mode" = func ] && echo "$func_sdc" || echo constraints/fce_shift.sdc)
+    session "paths_${mode}_$corner" 1 scripts/worst_paths.tcl SDC_FILES="$sdc" CORNER=$corner &
     pids+=($!)
   done
 done
@@ -42,7 +48,7 @@ for pid in "${pids[@]}"; do
 done
 
 # LOOP STAGES
-session loop_final_slow 4 flow/report_loop.tcl SDC_FILES=constraints/fce_func.sdc CHECKPOINT=final CORNER=slow \
+session loop_final_slow 4 flow/report_loop.tcl SDC_FILES="$func_sdc" CHECKPOINT=final CORNER=slow \
   || status=1
 
 if [ $status -ne 0 ]; then
