@@ -19,7 +19,22 @@ os.environ.setdefault("DESIGN_JSON", os.path.join(root_dir, "designs", "fce_eco.
 
 tech = Tech()
 design = Design(tech)
-tcl = design.evalTclString
+
+
+# evalTclString returns a Tcl error's message as if it were a result, so every
+# command goes through catch here, and an error stops the stage.
+def tcl_word(text):
+    return "".join("\\n" if char == "\n" else "\\" + char if char in ' \t\\$[]{}";' else char for char in text)
+
+
+def tcl(command):
+    status = design.evalTclString(f"catch [list uplevel #0 {tcl_word(command)}] ::eco_tcl_result")
+    result = design.evalTclString("set ::eco_tcl_result")
+    if status == "1":
+        raise RuntimeError(f"Tcl error: {result}\n  in: {command[:400]}")
+    return result
+
+
 tcl(f"source {root_dir}/flow/settings.tcl")
 tcl("source $flow_dir/common.tcl")
 build_dir = tcl("set build_dir")
