@@ -139,18 +139,19 @@ $(eval $(call stage,gds,$(BASE)/final.gds,$(BASE)/final.odb,flow/gds.py,\
 # HAND-OFF VIEWS
 # Each Liberty view is written in a session of its own corner.
 VIEWS := $(BUILD)/views
+VIEW_LOGS := $(BUILD)/logs
 .PHONY: views
 
 views: $(VIEWS)/fce.gds $(VIEWS)/fce.lef $(VIEWS)/fce_slow.lib $(VIEWS)/fce_fast.lib $(VIEWS)/fce.v \
   $(VIEWS)/fce_slow.spef $(VIEWS)/fce_fast.spef $(VIEWS)/fce_func.sdc $(VIEWS)/fce_shift.sdc
 
 $(VIEWS)/fce_%.lib: $(BUILD)/final.odb flow/views.tcl flow/settings.tcl $(SDC_FILES)
-	@mkdir -p $(VIEWS) $(LOGS)
-	CORNER=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	CORNER=$* $(OPENROAD) flow/views.tcl > $(VIEW_LOGS)/views_$*.log 2>&1 || { tail -20 $(VIEW_LOGS)/views_$*.log; exit 1; }
 
 $(VIEWS)/fce.lef: $(BUILD)/final.odb flow/views.tcl flow/settings.tcl $(SDC_FILES)
-	@mkdir -p $(VIEWS) $(LOGS)
-	$(OPENROAD) flow/views.tcl > $(LOGS)/views_lef.log 2>&1 || { tail -20 $(LOGS)/views_lef.log; exit 1; }
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	$(OPENROAD) flow/views.tcl > $(VIEW_LOGS)/views_lef.log 2>&1 || { tail -20 $(VIEW_LOGS)/views_lef.log; exit 1; }
 
 $(VIEWS)/fce.gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
@@ -166,8 +167,8 @@ $(VIEWS)/fce_%.spef: $(BUILD)/final.odb
 
 # Each mode's constraints with the port delays resolved on the routed tree
 $(VIEWS)/fce_%.sdc: $(BUILD)/final.odb flow/views.tcl flow/settings.tcl $(SDC_FILES) constraints/fce_shift.sdc
-	@mkdir -p $(VIEWS) $(LOGS)
-	MODE=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/views_sdc_$*.log; exit 1; }
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	MODE=$* $(OPENROAD) flow/views.tcl > $(VIEW_LOGS)/views_sdc_$*.log 2>&1 || { tail -20 $(VIEW_LOGS)/views_sdc_$*.log; exit 1; }
 
 # SIGN-OFF
 # The sign-off command judges the layout, then the project's own checks run on
