@@ -205,8 +205,10 @@ reset-sim-final: $(BUILD)/final.odb
 sram-pins-final: $(BUILD)/final.odb
 	NETLIST=$(BUILD)/final.v $(OPENROAD) scripts/check_sram_pins.tcl
 
+# The second revision has no floorplan of its own: its utilization at the
+# floorplan is the base's.
 targets-final: $(BUILD)/final.odb
-	ODB=$(BUILD)/final.odb $(OPENROAD) flow/check_targets.tcl
+	ODB=$(BUILD)/final.odb FLOORPLAN_ODB=$(BASE)/3_scan.odb $(OPENROAD) flow/check_targets.tcl
 
 antenna-strict: $(BUILD)/final.gds
 	scripts/antenna_strict.sh $(BUILD)/final.gds build/checks/$(REVISION)/antenna
