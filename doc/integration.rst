@@ -195,3 +195,8 @@ Hand-off views
 - the netlist ``fce.v`` and the SPEF of each corner;
 - ``fce_func.sdc`` and ``fce_shift.sdc``, written on the routed tree with every port delay resolved against its reference register pin, so they need nothing from the block's build machine.
 
+
+Run R009 built both sets from a clean clone (``runs/r009_release.rst``, Hand-off views).
+The two abstract LEFs are the same size, since pins and outline are frozen.
+The second revision's ``fce_func.sdc`` carries its two-cycle exception with the paths written out pin by pin.
+The second revision is signed off by the sign-off command, but one of the project's own checks, the strict antenna deck, still marks one of its nets (``README.rst``, Open items).

@@ -99,5 +99,15 @@ Area is standard-cell area without fill, and overflow is the total of a scratch 
      - router 0; KLayout DRC not run on this database
      - 924,960 without macros
      - ``r008_eco_first.rst``
+   * - R009
+     - ba79d9b (base built at 7d9b924 with the same stage inputs), clean clone, both revisions
+     - ``fce``: release run, SIGNOFF PASS, own checks pass; ``fce_eco``: ECO, views, whole run with the record and release run, SIGNOFF PASS in both; own checks pass but the strict antenna check (2 markers, ratio 200.06 against 200)
+     - +0.357 (``fce``), +0.403 (``fce_eco``)
+     - 0.000
+     - +0.030
+     - 0
+     - router 0, KLayout DRC pass in every run
+     - 922,376 and 924,963 without macros
+     - ``r009_release.rst``
 
 The stream of the workload run is recorded in ``streams/``, with the second revision's workload at ``LEAVE_K`` = 10 beside it.
