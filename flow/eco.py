@@ -1609,6 +1609,97 @@ if slack["setup"] < 0 or slack["hold"] < 0 or slack["drv"]:
     raise RuntimeError(f"after {round_index} rounds setup is {slack['setup']:.3f} ns, hold {slack['hold']:.3f} ns, with "
                        f"{slack['drv']} new electrical violations: see eco_round{round_index}.timing.rpt and .drv.rpt")
 
+# STRICT ANTENNA ROUNDS
+# OpenROAD's check takes each pin's gate area from the LEF, which for some
+# pins is well over the drawn gate (sg13g2_mux2_1 S: 0.4069 um2 against 0.16
+# drawn), so its repair can pass a net that the drawn layout breaks. The routed
+# database is therefore streamed to a scratch GDS and judged by the project's
+# strict deck (scripts/antenna_strict.sh). The cell under each marked gate gets
+# a diode beside it on each of its input nets, the placement is legalized,
+# those nets are routed again and the round is timed from its extraction. A
+# marker left after two rounds stops the stage.
+def strict_markers(index):
+    stem = os.path.join(build_dir, f"eco_antenna{index}")
+    tcl(f"write_def {stem}.def")
+    subprocess.run(["klayout", "-zz", "-r", os.path.join(root_dir, "flow", "gds.py"),
+                    "-rd", f"def_file={stem}.def", "-rd", f"out={stem}.gds"], check=True)
+    result = subprocess.run([os.path.join(root_dir, "scripts", "antenna_strict.sh"), f"{stem}.gds", stem],
+                            capture_output=True, text=True)
+    print(result.stdout, flush=True)
+    verdict = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else ""
+    if verdict not in ("ANTENNA PASS", "ANTENNA FAIL"):
+        raise RuntimeError(f"the strict antenna check did not run: {result.stdout[-400:]} {result.stderr[-400:]}")
+    markers = set()
+    if verdict == "ANTENNA FAIL":
+        import xml.etree.ElementTree as ElementTree
+        for item in ElementTree.parse(os.path.join(stem, "antenna.lyrdb")).getroot().find("items"):
+            for value in item.iter("value"):
+                found = re.match(r"polygon: \((.*)\)", value.text or "")
+                if found:
+                    points = [tuple(float(number) for number in point.split(",")) for point in found.group(1).split(";")]
+                    markers.add((round(sum(x for x, y in points) / len(points), 3),
+                                 round(sum(y for x, y in points) / len(points), 3)))
+        if not markers:
+            raise RuntimeError(f"the strict antenna check failed with no marker polygon in {stem}/antenna.lyrdb")
+    for suffix in (".def", ".gds"):
+        os.remove(stem + suffix)
+    return verdict, markers
+
+
+def cell_at(x, y):
+    point_x, point_y = int(round(x * units)), int(round(y * units))
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        master = inst.getMaster()
+        if box.xMin() <= point_x <= box.xMax() and box.yMin() <= point_y <= box.yMax() \
+                and not master.isBlock() and not fill.match(master.getName()) \
+                and master.getName() != "sg13g2_antennanp":
+            return inst
+    raise RuntimeError(f"no logic cell under the antenna marker at ({x}, {y})")
+
+
+diode_master = database.findMaster("sg13g2_antennanp")
+strict_diodes = []
+for antenna_round in (1, 2, 3):
+    verdict, markers = strict_markers(antenna_round)
+    log(f"strict antenna check {antenna_round}: {verdict}, {len(markers)} marked gates")
+    if verdict == "ANTENNA PASS":
+        break
+    if antenna_round == 3:
+        raise RuntimeError(f"the strict antenna check still marks {len(markers)} gates after two rounds of diodes")
+    reference_connections, reference_placements = connections(), placements()
+    tcl("remove_fillers")
+    tcl("global_route -start_incremental")
+    for x, y in sorted(markers):
+        inst = cell_at(x, y)
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or not iterm.isInputSignal() or net.getSigType() not in ("SIGNAL", "CLOCK"):
+                continue
+            if any(diode.findITerm("A").getNet() == net for diode in strict_diodes):
+                continue
+            diode = odb.dbInst_create(block, diode_master, f"eco_antenna_diode_{len(strict_diodes)}")
+            box = inst.getBBox()
+            diode.setLocation(box.xMax(), box.yMin())
+            diode.setPlacementStatus("PLACED")
+            diode.findITerm("A").connect(net)
+            strict_diodes.append(diode)
+            log(f"diode {diode.getName()} on {net.getName()} beside {inst.getName()}")
+    tcl("global_connect")
+    legalize()
+    moved, resized = moved_cells(start_placements)
+    if len(set(moved) | set(resized)) > allowance:
+        raise RuntimeError(f"{len(set(moved) | set(resized))} base cells moved or resized, more than {allowance}")
+    violations, antenna_nets = route(reference_connections, reference_placements)
+    slack = extracted_slack(f"_antenna{antenna_round}")
+    for corner in tcl("set corners").split():
+        os.remove(f"{build_dir}/eco_round_{corner}.spef")
+    log(f"antenna round {antenna_round} extracted: setup {slack['setup']:.3f} ns, hold {slack['hold']:.3f} ns, "
+        f"{slack['drv']} electrical violations")
+    if slack["setup"] < 0 or slack["hold"] < 0 or slack["drv"]:
+        raise RuntimeError(f"the diodes of antenna round {antenna_round} leave setup {slack['setup']:.3f} ns, "
+                           f"hold {slack['hold']:.3f} ns, {slack['drv']} new electrical violations")
+
 # OUTPUTS
 tcl("write_db $build_dir/final.odb")
 tcl("write_def $build_dir/final.def")
@@ -1698,6 +1789,7 @@ with open(f"{report_dir}/eco_summary.txt", "w") as channel:
     channel.write(f"{'moved and resized, of 200':<32s} {len(set(moved) | set(resized)):6d}\n")
     channel.write(f"{'fill cells removed and added':<32s} {fill_removed:6d} {fill_added:6d}\n")
     channel.write(f"{'nets rerouted':<32s} {len(rerouted):6d}\n")
+    channel.write(f"{'diodes from the strict deck':<32s} {len(strict_diodes):6d}  ({antenna_round} strict checks)\n")
     channel.write(f"{'router violations':<32s} {violations:6d}\n")
     channel.write(f"{'antenna nets':<32s} {antenna_nets:6d}\n\n")
     channel.write("Functional patch, each step checked by simulation against build/fce_eco/1_synth.v:\n")
