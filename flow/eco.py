@@ -1546,8 +1546,32 @@ report_to_file {report_dir}/eco_round{round_index}.timing.rpt foreach {{corner s
     return result
 
 
+# Sign-off counts antenna diodes as capacitance and not as fanout, and so do
+# these checks: a fanout miss whose net is within the limit without its diodes
+# is not counted.
+def fanout_without_diodes(pin):
+    name, terminal = pin.rsplit("/", 1)
+    inst = block.findInst(escaped(plain(name)))
+    if inst is None or inst.findITerm(terminal) is None or inst.findITerm(terminal).getNet() is None:
+        return None
+    return sum(1 for iterm in inst.findITerm(terminal).getNet().getITerms()
+               if iterm.isInputSignal() and iterm.getInst().getMaster().getName() != "sg13g2_antennanp")
+
+
 def violators(file):
-    return {line.split()[0] for line in open(file) if line.rstrip().endswith("(VIOLATED)")}
+    found = set()
+    section = None
+    for line in open(file):
+        if line.startswith("max "):
+            section = line.strip()
+        if line.rstrip().endswith("(VIOLATED)"):
+            fields = line.split()
+            if section == "max fanout":
+                fanout = fanout_without_diodes(fields[0])
+                if fanout is not None and fanout <= float(fields[1]):
+                    continue
+            found.add(fields[0])
+    return found
 
 
 # The base's own electrical violators, fanout that counts antenna diodes, are
