@@ -199,4 +199,4 @@ Hand-off views
 Run R009 built both sets from a clean clone (``runs/r009_release.rst``, Hand-off views).
 The two abstract LEFs are the same size, since pins and outline are frozen.
 The second revision's ``fce_func.sdc`` carries its two-cycle exception with the paths written out pin by pin.
-The second revision is signed off by the sign-off command, but one of the project's own checks, the strict antenna deck, still marks one of its nets (``README.rst``, Open items).
+Run R010 rebuilt the second revision with the ECO stage's strict antenna rounds (``runs/r010_eco_antenna.rst``). Its views are those to hand off.

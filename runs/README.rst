@@ -109,5 +109,15 @@ Area is standard-cell area without fill, and overflow is the total of a scratch 
      - router 0, KLayout DRC pass in every run
      - 922,376 and 924,963 without macros
      - ``r009_release.rst``
+   * - R010
+     - 5e9edc6, the clone of R009, ``fce_eco`` only
+     - ECO with strict antenna rounds, views, whole run with the record and release run, SIGNOFF PASS in both, every own check passes
+     - +0.403
+     - 0.000
+     - +0.030
+     - 0
+     - router 0, KLayout DRC pass, strict antenna deck 0 markers
+     - 924,979 without macros
+     - ``r010_eco_antenna.rst``
 
 The stream of the workload run is recorded in ``streams/``, with the second revision's workload at ``LEAVE_K`` = 10 beside it.

@@ -265,3 +265,5 @@ Hand-off views
 The abstract LEFs of the two revisions are the same size (27,663 bytes), as the pins and outline are frozen.
 The second revision's ``fce_func.sdc`` carries its multicycle paths written out pin by pin (190 kB against 62 kB).
 In this run the second revision's view logs were written over the base's in ``build/fce/logs``. Commit 2366b2c puts each revision's view logs in its own folder.
+
+Run R010 (``r010_eco_antenna.rst``) rebuilt ``fce_eco`` with strict antenna rounds in the ECO stage, which cleared the two markers.

@@ -14,7 +14,7 @@ fce,synth_cells,91246
 fce,timed_endpoints,29563
 fce,wire_length_um,3.4439e+06
 fce_eco,bench_latency_cycles,1505
-fce_eco,cell_area_um2,924963
+fce_eco,cell_area_um2,924979
 fce_eco,core_area_um2,2.72417e+06
 fce_eco,die_area_um2,2.81676e+06
 fce_eco,eco_cells_changed,10
@@ -24,8 +24,8 @@ fce_eco,hold_slack_ns,0.029867
 fce_eco,max_delays_ns,47.299
 fce_eco,multicycles,3
 fce_eco,period_ns,7.299
-fce_eco,power_mw,42.332
-fce_eco,setup_slack_ns,0.40324
+fce_eco,power_mw,42.3319
+fce_eco,setup_slack_ns,0.403238
 fce_eco,synth_cells,91430
 fce_eco,timed_endpoints,29611
 fce_eco,wire_length_um,3.4963e+06
