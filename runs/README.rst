@@ -119,5 +119,15 @@ Area is standard-cell area without fill, and overflow is the total of a scratch 
      - router 0, KLayout DRC pass, strict antenna deck 0 markers
      - 924,979 without macros
      - ``r010_eco_antenna.rst``
+   * - R011
+     - 68980a5, clean clone, both revisions, one ``make signoff NUM_THREADS=8 RECORD=--release``
+     - both revisions built, views, release runs SIGNOFF PASS at ``fce`` and ``fce_eco``, every own check of both passes; exit 0 in 9,198 s
+     - +0.357 (``fce``), +0.403 (``fce_eco``)
+     - 0.000
+     - +0.030
+     - 0
+     - router 0, KLayout DRC pass, strict antenna deck 0 markers in both
+     - 922,376 and 924,979 without macros
+     - ``r011_one_piece.rst``
 
 The stream of the workload run is recorded in ``streams/``, with the second revision's workload at ``LEAVE_K`` = 10 beside it.
