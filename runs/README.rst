@@ -169,5 +169,15 @@ Area is standard-cell area without fill, and overflow is the total of a scratch 
      - router 0, KLayout DRC pass (862 rules) and strict antenna deck 0 markers in both
      - 880,886 and 883,573 without macros
      - ``r015_record.rst``
+   * - R016
+     - 547ab25, clean clone, both revisions, one ``make signoff NUM_THREADS=8 RECORD=--release``
+     - release 1.1: both revisions built, views, release runs SIGNOFF PASS at ``fce`` and ``fce_eco``, every own check of both passes; exit 0 in 7,333 s, repeating R015 byte for byte up to date fields
+     - +0.324 (``fce``), +0.306 (``fce_eco``)
+     - 0.000
+     - +0.061, +0.060
+     - 0
+     - router 0, KLayout DRC pass and strict antenna deck 0 markers in both
+     - 880,886 and 883,573 without macros
+     - ``r016_release.rst``
 
 The stream of the workload run is recorded in ``streams/``, with the second revision's workload at ``LEAVE_K`` = 10 beside it.
