@@ -79,8 +79,8 @@ min = 2800000
 max = 2830000
 
 # POWER
-# Power in the workload at the typical corner, from release 1.1 on. Release 1.0 measured 42.29 mW (run R009), 19.32 mW
-# of it in the clock network.
+# Power in the workload at the typical corner. Release 1.0 measured 42.29 mW (run R009), 19.32 mW of it in the clock
+# network; release 1.1's clock tree brought it to 31.91 mW (run R016), which the spare cells of release 1.2 must keep.
 [[goal]]
 figure = "power_mw"
-max = 38.0
+max = 34.0
