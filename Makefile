@@ -29,14 +29,15 @@ COMMON := flow/settings.tcl flow/common.tcl
 # Yosys's abc can hang without a terminal when TMPDIR is long.
 YOSYS := TMPDIR=/tmp yosys -c
 
-.PHONY: synth floorplan scan pdn place stitch repair detail_place flow-ci clean FORCE
+.PHONY: synth floorplan scan pdn place spares stitch repair detail_place flow-ci clean FORCE
 
 synth: $(BASE)/1_synth.v
 floorplan: $(BASE)/2_floorplan.odb
 scan: $(BASE)/3_scan.odb
 pdn: $(BASE)/4_pdn.odb
 place: $(BASE)/5_place.odb
-stitch: $(BASE)/5_1_stitch.odb
+spares: $(BASE)/5_1_spares.odb
+stitch: $(BASE)/5_2_stitch.odb
 repair: $(BASE)/6_repair.odb
 detail_place: $(BASE)/7_detail_place.odb
 flow-ci: place
@@ -64,9 +65,11 @@ $(eval $(call stage,pdn,$(BASE)/4_pdn.odb,$(BASE)/3_scan.odb,flow/pdn.tcl $(COMM
   $(BASE_ENV) $(OPENROAD) flow/pdn.tcl))
 $(eval $(call stage,place,$(BASE)/5_place.odb,$(BASE)/4_pdn.odb,flow/place.tcl flow/picture.py $(COMMON) $(BASE_SDC),\
   $(BASE_ENV) $(OPENROAD) flow/place.tcl))
-$(eval $(call stage,stitch,$(BASE)/5_1_stitch.odb,$(BASE)/5_place.odb,flow/stitch.tcl $(COMMON) $(BASE_SDC),\
+$(eval $(call stage,spares,$(BASE)/5_1_spares.odb,$(BASE)/5_place.odb,flow/spares.tcl $(COMMON) $(BASE_SDC),\
+  $(BASE_ENV) $(OPENROAD) flow/spares.tcl))
+$(eval $(call stage,stitch,$(BASE)/5_2_stitch.odb,$(BASE)/5_1_spares.odb,flow/stitch.tcl $(COMMON) $(BASE_SDC),\
   $(BASE_ENV) $(OPENROAD) flow/stitch.tcl))
-$(eval $(call stage,repair,$(BASE)/6_repair.odb,$(BASE)/5_1_stitch.odb,flow/repair.tcl flow/picture.py $(COMMON) $(BASE_SDC),\
+$(eval $(call stage,repair,$(BASE)/6_repair.odb,$(BASE)/5_2_stitch.odb,flow/repair.tcl flow/picture.py $(COMMON) $(BASE_SDC),\
   $(BASE_ENV) $(OPENROAD) flow/repair.tcl))
 $(eval $(call stage,detail_place,$(BASE)/7_detail_place.odb,$(BASE)/6_repair.odb,flow/detail_place.tcl flow/picture.py $(COMMON) $(BASE_SDC),\
   $(BASE_ENV) $(OPENROAD) flow/detail_place.tcl))
@@ -332,18 +335,26 @@ cts-power: $(BASE)/8_cts.odb
 final-paths: $(BUILD)/final.odb
 	scripts/final_paths.sh
 
-# SECOND REVISION SOURCES
-# The RTL and testbench of fce_eco are the frozen base's with the patches in
-# eco/ applied, in a copy. rsync -c keeps the dates of unchanged files.
+# REVISION SOURCES
+# The RTL and testbench of each later revision are the frozen base's with that
+# revision's own patches in eco/REVISION/ applied, in a copy of its own:
+# build/eco/src for fce_eco and build/meco/src for fce_meco. rsync -c keeps
+# the dates of unchanged files.
 ECO_SRC := build/eco/src
-.PHONY: eco-src
+MECO_SRC := build/meco/src
+.PHONY: eco-src meco-src
 
-eco-src:
-	@rm -rf build/eco/patched && mkdir -p build/eco/patched $(ECO_SRC)
-	@cp -r rtl tb build/eco/patched/
-	@for patch in eco/*.patch; do patch -s -p1 -d build/eco/patched < $$patch || exit 1; done
-	@rsync -rc --delete build/eco/patched/ $(ECO_SRC)/
-	@echo "eco-src: $(ECO_SRC) holds rtl/ and tb/ with $$(ls eco/*.patch | tr '\n' ' ')"
+define revision_src
+$(1):
+	@rm -rf $(2)/patched && mkdir -p $(2)/patched $(2)/src
+	@cp -r rtl tb $(2)/patched/
+	@for patch in eco/$(3)/*.patch; do patch -s -p1 -d $(2)/patched < $$$$patch || exit 1; done
+	@rsync -rc --delete $(2)/patched/ $(2)/src/
+	@echo "$(1): $(2)/src holds rtl/ and tb/ with $$$$(ls eco/$(3)/*.patch | tr '\n' ' ')"
+endef
+
+$(eval $(call revision_src,eco-src,build/eco,fce_eco))
+$(eval $(call revision_src,meco-src,build/meco,fce_meco))
 
 # SECOND REVISION: FUNCTION
 # The second revision's bench runs the base's runs at LEAVE_K = 0 and its own
@@ -367,7 +378,7 @@ signoff-ci-eco: eco-src
 eco-synth: $(ECO_BUILD)/1_synth.v
 eco: $(ECO_BUILD)/final.odb
 
-$(eval $(call stage,eco_synth,$(ECO_BUILD)/1_synth.v,,flow/synth.tcl flow/settings.tcl designs/fce_eco.json $(wildcard rtl/*.sv) eco/rtl.patch,\
+$(eval $(call stage,eco_synth,$(ECO_BUILD)/1_synth.v,,flow/synth.tcl flow/settings.tcl designs/fce_eco.json $(wildcard rtl/*.sv) $(wildcard eco/fce_eco/*.patch),\
   $(MAKE) --no-print-directory eco-src && $(ECO_ENV) $(YOSYS) flow/synth.tcl))
 
 # SECOND REVISION: ECO

@@ -220,8 +220,8 @@ Every register is in the core domain and is cleared by a core reset.
      - 0
    * - 0x02
      - ``STATUS``
-     - read
-     - ``[2:0]`` phase, ``[3]`` busy, ``[15:8]`` frames, ``[23:16]`` framing errors, ``[31:24]`` discarded; bits 7:4 read 0
+     - read; in ``fce_meco`` also write
+     - ``[2:0]`` phase, ``[3]`` busy, ``[4]`` late in ``fce_meco`` (0 in ``fce`` and ``fce_eco``), ``[15:8]`` frames, ``[23:16]`` framing errors, ``[31:24]`` discarded; bits 7:5 read 0. In ``fce_meco`` a write with bit 4 set clears late, and its other bits are ignored
      - 0
    * - 0x03
      - ``LATENCY``
@@ -271,14 +271,26 @@ Every register is in the core domain and is cleared by a core reset.
      - frames discarded by the framing rules, modulo 256
    * - discarded
      - good frames discarded because they started with enable clear, modulo 256
+   * - late (``fce_meco``)
+     - sticky: set when ``LATENCY`` is loaded with a figure above 1,600, and held until a write to ``STATUS`` with bit 4 set or a core reset clears it
 
 The word number in ``BANK_ADDR`` wraps from 255 to 0 and never changes the bank.
 The parameter bank is 32 bits wide: a commit writes ``BANK_WDATA_LO`` and ignores the high half, and its high half reads as 0.
 The register changes by a write to ``SOLVER_CTRL`` and ``CTRL`` take effect for the next frame: the block copies both when it takes a frame's first word.
 
-The two revisions have the same ports, pins and timing budgets, and differ only in ``SOLVER_CTRL[11:8]``.
-In ``fce_eco`` the field is ``LEAVE_K``: it is reset to 0, reads back as written, is copied at a frame's first word like the other fields, and holds a filament at zero until its proposed current reaches ``2^LEAVE_K`` LSBs (``plan.rst``, Second revision).
+The three revisions have the same ports, pins and timing budgets.
+``fce_eco`` differs from ``fce`` only in ``SOLVER_CTRL[11:8]``, and ``fce_meco`` only in ``STATUS[4]`` and in taking a write to ``STATUS``.
+
+In ``fce_eco`` the field ``SOLVER_CTRL[11:8]`` is ``LEAVE_K``: it is reset to 0, reads back as written, is copied at a frame's first word like the other fields, and holds a filament at zero until its proposed current reaches ``2^LEAVE_K`` LSBs (``plan.rst``, Second revision).
 With ``LEAVE_K`` = 0 the second revision gives the base's estimate stream cycle for cycle.
+
+In ``fce_meco`` ``STATUS[4]`` is the late flag (``plan.rst``, Third revision).
+``LATENCY`` and the flag are loaded at the first rising ``core_clk`` edge after the one at which the estimate's last word moves.
+At that edge the flag is set if the new ``LATENCY`` is above 1,600, which is 1,601 or more, and a figure of exactly 1,600 leaves it as it was.
+With ``est_ready`` held high every frame takes 1,505 cycles, so the flag reports only a receiver that held ``est_ready`` low.
+A write to ``STATUS`` completes without ``reg_err``, clears the flag if its bit 4 is set, and changes nothing else.
+A core reset clears the flag, and a cfg reset leaves it as it is.
+The estimate stream of ``fce_meco`` is that of ``fce`` cycle for cycle.
 
 Errors
 ~~~~~~
@@ -286,7 +298,7 @@ Errors
 A request completes with ``reg_err`` high and has no effect when:
 
 - its address is above 0x08;
-- it writes ``STATUS``, ``LATENCY``, ``BANK_RDATA_LO`` or ``BANK_RDATA_HI``;
+- it writes ``LATENCY``, ``BANK_RDATA_LO`` or ``BANK_RDATA_HI``, or, in ``fce`` and ``fce_eco``, ``STATUS``;
 - it is a bank access (any address from 0x04 to 0x08) while ``CTRL.enable`` is set or ``STATUS.busy`` is set;
 - it reads or writes a bank word (0x05 to 0x08) while ``BANK_ADDR`` selects bank 7 (``BANK_ADDR`` itself can always be written while disabled and idle);
 - the core is in reset when the request arrives;
@@ -309,6 +321,12 @@ Where requests meet
      - completes at once; a frame uses the settings copied at its first word, so it never mixes two settings. A frame whose first word is taken before the write's ``reg_req`` rises uses the old value, and one whose first word is taken after ``reg_ack`` rises uses the new value. Between the two either may apply.
    * - ``STATUS`` read while ``est_ready`` is held low
      - completes within the normal bound
+   * - ``fce_meco``: a write that clears late, and a frame that sets it
+     - a frame whose ``LATENCY`` is loaded before the write's ``reg_req`` rises leaves late clear, and one loaded after ``reg_ack`` rises leaves it set. Between the two either may apply, but a set and a clearing write in the same core cycle leave late set, so no late frame goes unreported
+   * - ``fce_meco``: core reset while a write to ``STATUS`` is open
+     - ``reg_err``; late is cleared by the reset in any case
+   * - ``fce_meco``: cfg reset while a write to ``STATUS`` is open
+     - late may or may not be cleared, as for any write cut by a cfg reset; a late frame after the reset sets it again
    * - core reset while a request is open
      - ``reg_err``; the request may have taken effect. ``BANK_ADDR`` is 0 after the reset, so a bank sequence restarts with a write of ``BANK_ADDR``.
    * - request raised while the core is in reset

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/common.tcl
 
-open_checkpoint $build_dir/5_1_stitch.odb
+open_checkpoint $build_dir/5_2_stitch.odb
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 

@@ -66,6 +66,7 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set min_buffer {sg13g2_buf_1 A X}
 set port_buffer sg13g2_buf_4
+set spare_prefix spare_
 set scan_twin {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/common.tcl
 
-open_checkpoint $build_dir/5_place.odb
+open_checkpoint $build_dir/5_1_spares.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -42,6 +42,11 @@ foreach clock $clocks {
     lappend flops($clock) $inst
     set location($inst) [box_center [$inst getBBox]]
     set live_reset($inst) [expr { [sta::pin_sim_logic_value [sta::find_pin [$inst getName]/RESET_B]] ne "1" }]
+
+    # A spare flop counts as reset, since a metal fix may connect its reset.
+    if { [string match ${spare_prefix}* [$inst getName]] } {
+      set live_reset($inst) 1
+    }
   }
 }
 
@@ -432,4 +437,4 @@ foreach first [lsort [lmap inst [array names stage2_of] { $inst getName }]] {
 close $channel
 puts [read [open $report_dir/scan_chains.txt]]
 
-write_db $build_dir/5_1_stitch.odb
+write_db $build_dir/5_2_stitch.odb
