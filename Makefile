@@ -396,6 +396,18 @@ eco-early: $(ECO_BUILD)/1_synth.v
 
 eco-ci: signoff-ci-eco eco-stream eco-early
 
+# THIRD REVISION: SYNTHESIS
+# The metal-only revision's own netlist is the patched RTL synthesized as the
+# base is. Sign-off proves the rewired base equivalent to it.
+MECO_BUILD := build/fce_meco
+MECO_ENV := DESIGN=fce_meco DESIGN_JSON=designs/fce_meco.json
+.PHONY: meco-synth
+
+meco-synth: $(MECO_BUILD)/1_synth.v
+
+$(eval $(call stage,meco_synth,$(MECO_BUILD)/1_synth.v,,flow/synth.tcl flow/settings.tcl designs/fce_meco.json $(wildcard rtl/*.sv) $(wildcard eco/fce_meco/*.patch),\
+  $(MAKE) --no-print-directory meco-src && $(MECO_ENV) $(YOSYS) flow/synth.tcl))
+
 # LAYER DENSITY
 # Merged area of each drawn layer over the die, which the chip's fill must
 # bring to the kit's density rules.
