@@ -732,6 +732,33 @@ The routed clock nets of run R015 by tree level (``make pictures``, ``scripts/cl
 
 Signal routing uses Metal2 to Metal5, with Metal1 left to the cells' own pins and rails.
 
+Spare cells
+~~~~~~~~~~~
+
+The base holds spare-cell islands, so that a later fix can be made in metal alone once the base layers are made.
+``flow/spares.tcl`` places them after global placement and before the scan chains are stitched, and detailed placement legalizes the design around them.
+
+- Columns of equal pitch cross the core, 17 at 196.3 um, and three rows of equal pitch stand in the band between the two macro rows, 193.0 um apart.
+  The wide stretches of standard cells along the macro rows take their own islands at mid height of the row (three west of ``u_bank_a0`` and two in each gap between banks), and the 44 um channel between ``u_bank_p`` and ``u_bank_g0`` is served by an island at its mouth in the band.
+  No island stands under a macro or in a channel.
+- That gives 63 islands, and every register lies within 136 um of one (``build/fce/reports/spares.txt``).
+- Each island is 20 cells in two rows, about 40 um wide: two scan flops (``sg13g2_sdfrbpq_1``), ``nand2``, ``nor2``, two inverters, ``and2``, ``or2``, ``xor2``, ``mux2``, ``a21oi`` and ``o21ai`` at drive 1, one ``sg13g2_buf_4``, one ``sg13g2_dlygate4sd3_1`` for hold, two antenna diodes and two tie-high and two tie-low cells.
+  No tie drives more than seven inputs besides a diode, within the fanout limit of 8.
+- An island is 292.1 um2, so the islands take 1,260 cells and 18,402 um2, 0.68% of the core and 0.87% of the core less the macros.
+
+The mix follows from the kind of fix a metal change can make: a few gates of decode and compare, a flag, a mux into a read path, and a buffer or delay cell to mend timing.
+The third revision's change maps onto it (Third revision below): 20 two-input and three-input gates of seven kinds and one flop, which the islands near the register block hold several times over.
+An island holds at most one gate of a kind, so a change of that size spreads over about five islands.
+
+Logic spares have every input on their island's own tie nets and their outputs open, and they, the ties and the tie nets are ``dont_touch``.
+The flops are clocked in the base, each on an ungated leaf of its clock near its island, within the leaf fanout of 8, so the tree is built and balanced with them and a metal change never adds a sink.
+The flops of the two islands nearest ``u_port_cfg`` are on ``cfg_clk``, so that the cfg side of the port can take a metal fix too, and the other 122 on ``core_clk``.
+Their data is tied low and their reset tied inactive, and they are stitched into the chains of their clock, so a fix rewires only D, Q and the reset.
+The stitcher counts every spare flop as a flop with a live reset, so no spare stands directly ahead of a register that drives an SRAM pin, whatever a later fix does with its reset (DR6).
+The spare flops never take the four sinks that the leaves of ``u_gate_solver`` and ``u_gate_frame`` keep for ``fce_eco``, since they are on ungated leaves.
+
+The 126 free-running spare flops and their leaves were estimated at 0.5 to 1 mW of the workload's power.
+
 Second revision
 ---------------
 
@@ -783,6 +810,56 @@ These eight flops go on the free sinks that the base's clock tree kept on those 
 No other register is added, and the clock tree, macros, pins and power grid stay as in the base.
 
 The ECO adds the new cells, and may move or resize at most 200 of the base's cells.
+
+Third revision
+--------------
+
+The third revision, ``fce_meco``, is the base with a sticky ``late`` flag in ``STATUS[4]``, made in metal alone from the spare cells of the base's final layout.
+It lets the host see that the control-law block held ``est_ready`` low long enough for a frame to exceed the latency bound.
+It is patched from the base, not from ``fce_eco``.
+
+Function
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - ``fce``, ``fce_eco``
+     - ``fce_meco``
+   * - ``STATUS[4]`` ``late``
+     - reads 0
+     - sticky: set in the cycle in which ``LATENCY`` is loaded with a figure above 1,600 cycles; cleared by a write to ``STATUS`` with bit 4 set and by a core reset; a set in the cycle of the clearing write wins
+   * - a write to ``STATUS``
+     - completes with ``reg_err``, no effect
+     - completes without ``reg_err``; only bit 4 acts
+
+Everything else is the base's, and the estimate stream is cycle-identical to ``fce``'s over the sustained workload.
+With ``est_ready`` high every frame takes 1,505 cycles, so ``late`` reports only backpressure from the control-law block.
+A clear by writing 1 keeps a late frame visible through a cfg reset that cuts the write, where a clear on read would lose it.
+
+Implementation
+~~~~~~~~~~~~~~
+
+``eco/fce_meco/rtl.patch`` adds the flag to ``fce_regs``.
+The same logic is written on the base's registers in ``eco/fce_meco/patch.v``, with the pins it meets in ``eco/fce_meco/ports.txt``:
+
+.. code-block:: text
+
+   status_write = state_execute & op_write & op_select[STATUS]
+   late_next    = latency_valid & (latency > 1600)  |  late & ~(status_write & req_wdata[4])
+   resp_err     : D & ~status_write
+   resp_rdata[4]: D | (state_execute & ~op_write & op_select[STATUS] & late)
+
+- ``latency`` and ``latency_valid`` are the sequencer's registers that load ``LATENCY``, so the flag is set at the same edge.
+- ``state_execute`` is the register block's one-hot state bit of the execute cycle (``u_regs.state[2]``).
+- ``resp_err`` and ``resp_rdata[4]`` keep their base logic, and the change gates their D pins.
+- ``late`` is a spare ``core_clk`` flop with its reset moved onto the core reset of the register block.
+
+Yosys maps the logic onto the islands' gate kinds (about 20 gates of ``nand2``, ``nor2``, ``and2``, ``or2``, ``inv``, ``a21oi`` and ``o21ai``), and the metal-only stage (``flow/meco.tcl``) takes the nearest free spares, rewires their pins, routes only the changed nets in a scratch session from the base's DEF with every other net held as special wiring and Metal4 as the top routing layer, and splices that wiring into the patched DEF.
+The 16 wide clock nets are held like every other net, and no cell is added, removed, moved or resized, fill included.
+Antennas are fixed by layer changes in the route or with the islands' diodes, and hold with their delay cells.
+The change therefore costs at most the masks of Metal1 to Metal4 and Via1 to Via4, and sign-off's ``[frozen]`` holds the base layers, ports, pins, pin order, outline, clock tree, Metal5, TopVia1 and TopMetal1.
 
 Verification
 ------------
