@@ -265,13 +265,20 @@ current-density-selftest: $(BUILD)/final.odb
 # unit, and the routed clock nets coloured by tree level. doc/layout.png and doc/unit_map.png are copies from the signed-off run.
 .PHONY: pictures
 
-pictures: $(BUILD)/reports/final_layout.png $(BUILD)/reports/unit_map.png $(BUILD)/reports/clock_tree.png
+pictures: $(BUILD)/reports/final_layout.png $(BUILD)/reports/unit_map.png $(BUILD)/reports/clock_tree.png \
+  $(BUILD)/reports/spare_map.png
 
 $(BUILD)/reports/final_layout.png: $(BUILD)/final.odb scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/final.def -rd out=$@
 
 $(BUILD)/reports/clock_tree.png: $(BUILD)/final.odb scripts/clock_picture.py
 	klayout -zz -r scripts/clock_picture.py -rd def_file=$(BUILD)/final.def -rd out=$@
+
+# The islands, and in fce_meco the spares used and the nets rerouted
+SPARE_MAP_LISTS = $(if $(filter fce_meco,$(REVISION)),-rd used=$(BUILD)/reports/meco_spares.txt -rd nets=$(BUILD)/reports/meco_nets.txt)
+
+$(BUILD)/reports/spare_map.png: $(BUILD)/final.odb scripts/spare_map.py
+	klayout -zz -r scripts/spare_map.py -rd def_file=$(BUILD)/final.def $(SPARE_MAP_LISTS) -rd out=$@
 
 $(BUILD)/reports/unit_map.txt: $(BUILD)/final.odb scripts/unit_assign.py
 	openroad -threads $(NUM_THREADS) -python -exit scripts/unit_assign.py $(BUILD)/final.odb $(BUILD)/reports/unit_cells.txt $@
