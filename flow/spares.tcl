@@ -176,12 +176,14 @@ foreach site $sites {
   set area 0
   set cells 0
 
-  # Ties first, so that every tied input finds its net
+  # Ties first, so that every tied input finds its net. A tie net is named
+  # apart from its tie cell, since a SPEF reader takes NAME:1 for a pin of an
+  # instance NAME before a node of a net NAME.
   foreach row_cells $island_rows {
     foreach entry $row_cells {
       lassign $entry role master
       if { [string match high_* $role] || [string match low_* $role] } {
-        set net [odb::dbNet_create $block ${prefix}${role}]
+        set net [odb::dbNet_create $block ${prefix}tie_${role}]
         set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}${role}]
         [$inst findITerm [expr { [string match high_* $role] ? [lindex $tie_high 1] : [lindex $tie_low 1] }]] connect $net
         set tie_net($role) $net
