@@ -882,6 +882,50 @@ for net in block.getNets():
     start_connections[plain(net.getName())] = sorted((plain(iterm.getInst().getName()), iterm.getMTerm().getName())
                                                      for iterm in net.getITerms())
 
+# SPARE CELLS
+# The base's spare islands stay as they were for a later metal fix: every
+# spare cell keeps its master, place and pins, and every net that a spare
+# drives keeps its pins. The stage stops as soon as one has changed.
+spare_prefix = tcl("set spare_prefix")
+
+
+def spare(inst):
+    return plain(inst.getName()).startswith(spare_prefix)
+
+
+def spare_driven(net):
+    return any(iterm.isOutputSignal() and spare(iterm.getInst()) for iterm in net.getITerms())
+
+
+def spare_state():
+    state = {}
+    for inst in block.getInsts():
+        if not spare(inst):
+            continue
+        pins = []
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            pins.append((iterm.getMTerm().getName(), plain(net.getName()) if net else None))
+            if net is not None and iterm.isOutputSignal():
+                state[("net", plain(net.getName()))] = (net.isDoNotTouch(), sorted(
+                    (plain(other.getInst().getName()), other.getMTerm().getName()) for other in net.getITerms()))
+        state[("cell", plain(inst.getName()))] = (inst.getMaster().getName(), *inst.getLocation(), inst.getOrient(),
+                                                  inst.getPlacementStatus(), inst.isDoNotTouch(), sorted(pins))
+    return state
+
+
+def check_spares(step):
+    now = spare_state()
+    changed = sorted(key[1] for key in set(spare_start) | set(now) if spare_start.get(key) != now.get(key))
+    if changed:
+        raise RuntimeError(f"{step} changed {len(changed)} spare cells or their nets, for example {changed[:5]}")
+
+
+spare_start = spare_state()
+spare_nets = {plain(iterm.getNet().getName()) for inst in block.getInsts() if spare(inst) for iterm in inst.getITerms()
+              if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND")}
+log(f"{sum(key[0] == 'cell' for key in spare_start)} spare cells")
+
 # NETLISTS
 base = read_database_netlist(block)
 synthesized = read_synthesized_netlist(os.path.join(build_dir, "1_synth.v"))
@@ -1112,9 +1156,10 @@ def net_with_room(net, pin, point):
         iterm = inst.findITerm(pin) if inst.getMaster().getName() in scan_twin.values() else None
         if iterm is not None and iterm.getNet() is not None:
             candidate = iterm.getNet()
-            if candidate.getId() not in tree and load_count(candidate) < max_fanout and (
-                    pin != "RESET_B" or numpy.array_equal(patch.simulation.value(plain(candidate.getName())),
-                                                           patch.simulation.value(plain(net.getName())))):
+            if candidate.getId() in tree or load_count(candidate) >= max_fanout or spare_driven(candidate):
+                continue
+            if pin != "RESET_B" or numpy.array_equal(patch.simulation.value(plain(candidate.getName())),
+                                                     patch.simulation.value(plain(net.getName()))):
                 tree[candidate.getId()] = candidate
     if not tree:
         raise RuntimeError(f"no net like {net.getName()} has room for another {pin}")
@@ -1127,7 +1172,7 @@ for name in new_registers:
     resets = collections.Counter()
     for iterm in inst.findITerm("CLK").getNet().getITerms():
         other = iterm.getInst()
-        if other.getId() != inst.getId() and other.findITerm("RESET_B") is not None \
+        if other.getId() != inst.getId() and not spare(other) and other.findITerm("RESET_B") is not None \
                 and other.findITerm("RESET_B").getNet():
             resets[other.findITerm("RESET_B").getNet().getName()] += 1
     if not resets:
@@ -1193,6 +1238,54 @@ for name in new_registers:
                                 if mates & {flop.getId() for flop in flops})
 
 
+# SRAM PIN REGISTERS
+# The new registers have live resets, so none may go directly ahead of a
+# register that reaches an SRAM input through logic, or of one in such a
+# register's data fan-in (scripts/check_sram_pins.tcl). The registers are found
+# as the stitcher finds them, without stopping at constant pins.
+sram_inputs = re.compile(r"(A_MEN|A_WEN|A_REN|A_ADDR\[\d+\]|A_DIN\[\d+\]|A_BM\[\d+\])$")
+
+
+def fanin_registers(start, visited):
+    found = {}
+    stack = [start]
+    while stack:
+        net = stack.pop().getNet()
+        if net is None or net.getId() in visited:
+            continue
+        visited.add(net.getId())
+        for iterm in net.getITerms():
+            if not iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            if master.getName() in liberty and liberty[master.getName()]["ff"]:
+                found[inst.getId()] = inst
+            elif not master.isBlock() and inst.findITerm("CLK") is None:
+                stack.extend(pin for pin in inst.getITerms() if pin.isInputSignal())
+    return found
+
+
+pin_registers = {}
+visited = set()
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        for iterm in inst.getITerms():
+            if iterm.isInputSignal() and sram_inputs.match(iterm.getMTerm().getName()):
+                pin_registers.update(fanin_registers(iterm, visited))
+feed_registers = {}
+visited = set()
+for inst in pin_registers.values():
+    feed_registers.update(fanin_registers(inst.findITerm("D"), visited))
+guarded = set(pin_registers) | set(feed_registers)
+if not pin_registers:
+    raise RuntimeError("no register drives an SRAM pin")
+for name in new_registers:
+    if insts[name].getId() in guarded:
+        raise RuntimeError(f"{name} has a live reset and feeds an SRAM pin")
+log(f"{len(pin_registers)} registers drive SRAM pins, {len(feed_registers)} feed them")
+
+
 def stage_pair(first, second):
     return re.search(r"u_sync_\w+\.stage1_reg$", plain(first.getName())) is not None and \
         plain(second.getName()) == re.sub(r"stage1_reg$", "stage2_reg", plain(first.getName()))
@@ -1211,13 +1304,16 @@ def splice(index, position, inst):
 
 
 def insertion(name, index):
-    """The cheapest place for a register in a chain, as (added wire, position)."""
+    """The cheapest place for a register in a chain, as (added wire, position),
+    or None if the chain has no place for it."""
     here = centre(insts[name])
     flops = chains[index]
     points = [centre(flop) for flop in flops]
     best = None
     for position in range(1, len(flops)):
         if stage_pair(flops[position - 1], flops[position]):
+            continue
+        if flops[position].getId() in guarded or spare(flops[position - 1]) or spare(flops[position]):
             continue
         added = distance(points[position - 1], here) + distance(here, points[position]) \
             - distance(points[position - 1], points[position])
@@ -1229,7 +1325,8 @@ def insertion(name, index):
 # The chains of a clock stay within one flop of each other, so each chain
 # has flops it must take and at most one more that it may. The registers are
 # matched to these places with the least added wire, which puts some on far
-# chains, and never between a synchronizer's stages.
+# chains, never between a synchronizer's stages, never directly ahead of an
+# SRAM pin register or its fan-in, and never beside a spare flop.
 splices = {}
 for clock in sorted(set(register_clock.values())):
     registers = [name for name in new_registers if register_clock[name] == clock]
@@ -1244,7 +1341,11 @@ for clock in sorted(set(register_clock.values())):
         places += [(index, False)] * (low + 1 - max(low, len(chains[index])) if total % len(indices) else 0)
     required = [place for place in places if place[1]]
     optional = [place for place in places if not place[1]]
-    cost = {(name, index): insertion(name, index)[0] for name in registers for index in indices}
+    cost = {}
+    for name in registers:
+        for index in indices:
+            place = insertion(name, index)
+            cost[(name, index)] = place[0] if place else float("inf")
     best = None
     for chosen in itertools.combinations(range(len(optional)), len(registers) - len(required)):
         slots = [place[0] for place in required] + [optional[choice][0] for choice in chosen]
@@ -1252,8 +1353,13 @@ for clock in sorted(set(register_clock.values())):
             added = sum(cost[(name, index)] for name, index in zip(order, slots))
             if best is None or added < best[0]:
                 best = (added, list(zip(order, slots)))
+    if best is None or best[0] == float("inf"):
+        raise RuntimeError(f"the {clock} chains have no place left for {' '.join(registers)}")
     for name, index in sorted(best[1], key=lambda pair: cost[pair]):
-        added, position = insertion(name, index)
+        place = insertion(name, index)
+        if place is None:
+            raise RuntimeError(f"chain {index} has no place left for {name}")
+        added, position = place
         splice(index, position, insts[name])
         splices[name] = (index, plain(chains[index][position - 1].getName()),
                          plain(chains[index][position + 1].getName()), added / units)
@@ -1279,6 +1385,7 @@ def legalize():
     tcl("detailed_placement")
     for inst, status in held:
         inst.setPlacementStatus(status)
+    check_spares("legalization and the edits before it")
 
 
 legalize()
@@ -1605,7 +1712,9 @@ base_violators = violators(os.path.join(base_dir, "reports", "final.drv.rpt"))
 # The first round repairs on the parasitics above. While the extracted check
 # of a round finds a miss or a new electrical violation, the next round
 # repairs on that extraction, up to three rounds. The nets that the edits
-# left alone stay as they were. Registers keep their size, because the clock
+# left alone stay as they were, and so does every net on a spare cell's pins,
+# since buffering a scan enable would move a spare's pin. Nets that the base
+# marks dont_touch keep the mark. Registers keep their size, because the clock
 # tree is frozen, and they are barred by dont_use rather than dont_touch,
 # which would stop the buffering of their own data nets. Other base cells may
 # be moved or resized within the allowance, counted against the base.
@@ -1626,7 +1735,9 @@ for round_index in (1, 2, 3):
     kept = []
     tcl(f"set_dont_use {{{' '.join(flop_masters)}}}")
     for net in block.getNets():
-        if start_connections.get(plain(net.getName())) == sorted(
+        if net.isDoNotTouch():
+            continue
+        if plain(net.getName()) in spare_nets or start_connections.get(plain(net.getName())) == sorted(
                 (plain(iterm.getInst().getName()), iterm.getMTerm().getName()) for iterm in net.getITerms()):
             net.setDoNotTouch(True)
             kept.append(net)
@@ -1699,7 +1810,8 @@ def strict_markers(index):
 # the cell's corner. A gate inside an SRAM gives the net of the SRAM input pin
 # nearest to it along the pin edge (within 2 um), with the diode at the pin,
 # from where legalization moves it out of the macro, as the base's global
-# route stage places its SRAM pin diodes.
+# route stage places its SRAM pin diodes. A spare island's tie nets take no
+# diode, so a marker on a spare cell can only be mended on its other nets.
 def marked_inputs(x, y):
     point_x, point_y = int(round(x * units)), int(round(y * units))
     for inst in block.getInsts():
@@ -1710,7 +1822,8 @@ def marked_inputs(x, y):
                 and master.getName() != "sg13g2_antennanp":
             return inst.getName(), [(iterm.getNet(), (box.xMax(), box.yMin())) for iterm in inst.getITerms()
                                     if iterm.getNet() is not None and iterm.isInputSignal()
-                                    and iterm.getNet().getSigType() in ("SIGNAL", "CLOCK")]
+                                    and iterm.getNet().getSigType() in ("SIGNAL", "CLOCK")
+                                    and not spare_driven(iterm.getNet())]
     for inst in block.getInsts():
         box = inst.getBBox()
         if not inst.getMaster().isBlock() or not (box.xMin() <= point_x <= box.xMax()
@@ -1769,6 +1882,7 @@ for antenna_round in (1, 2, 3):
                            f"hold {slack['hold']:.3f} ns, {slack['drv']} new electrical violations")
 
 # OUTPUTS
+check_spares("the stage")
 tcl("write_db $build_dir/final.odb")
 tcl("write_def $build_dir/final.def")
 tcl("write_verilog -remove_cells $fill_cells $build_dir/final.v")
