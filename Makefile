@@ -184,7 +184,7 @@ SIGNOFF_JOBS ?= 6
 RECORD ?=
 .PHONY: signoff signoff-revision final-checks scan-flush-final reset-sim-final sram-pins-final targets-final antenna-strict antenna-selftest \
   current-density current-density-selftest clock-report spare-sinks spare-sinks-selftest final-paths pictures density \
-  power-split power-split-selftest cts-power
+  power-split power-split-selftest cts-power spare-report spare-report-selftest
 
 # Both revisions, the base first, since the ECO starts from its database
 signoff:
@@ -202,7 +202,7 @@ signoff-revision: gds views
 
 final-checks: scan-flush-final reset-sim-final sram-pins-final targets-final antenna-strict \
   current-density current-density-selftest clock-report spare-sinks spare-sinks-selftest final-paths pictures density \
-  power-split power-split-selftest
+  power-split power-split-selftest spare-report spare-report-selftest
 
 scan-flush-final: $(BUILD)/final.odb
 	SCAN_FLUSH_DIR=build/checks/$(REVISION)/flush_final scripts/scan_flush.sh $(BUILD)/final.odb $(BUILD)/reports/scan_chains.txt
@@ -305,6 +305,26 @@ spare-sinks-selftest: $(BUILD)/final.odb
 	@grep -q "FAIL fanout" build/checks/$(REVISION)/spare_bad/verdict.txt && grep -q "^FAIL:" build/checks/$(REVISION)/spare_bad/verdict.txt \
 	  || { echo "spare-sinks-selftest: the check did not fail the full leaf"; exit 1; }
 	@echo "spare-sinks-selftest: the check failed the full leaf, as it must"
+
+# SPARE ISLANDS
+# Every island with its cells, and a failure for any spare cell that is not
+# left tied and open (a spare flop sits in its scan chain, on its clock).
+spare-report: $(BUILD)/final.odb
+	$(OPENROAD) scripts/spare_report.tcl
+
+# The check must fail a copy with one spare input on a logic net and one
+# spare output driving a buffer.
+spare-report-selftest: $(BUILD)/final.odb
+	@mkdir -p build/checks/$(REVISION)/spare_report_bad
+	BAD_ODB=build/checks/$(REVISION)/spare_report_bad/final_bad.odb $(OPENROAD) scripts/spare_report_bad_db.tcl
+	@ODB=build/checks/$(REVISION)/spare_report_bad/final_bad.odb REPORT=build/checks/$(REVISION)/spare_report_bad/spare_report.txt \
+	  $(OPENROAD) scripts/spare_report.tcl > build/checks/$(REVISION)/spare_report_bad/verdict.txt 2>&1 || true
+	@grep -E "FAIL|PASS|Error" build/checks/$(REVISION)/spare_report_bad/verdict.txt
+	@grep -q "^FAIL spare_0_nand2/A is on .*, not on a tie net" build/checks/$(REVISION)/spare_report_bad/verdict.txt \
+	  && grep -q "^FAIL spare_1_inv_0 drives selftest_load/A" build/checks/$(REVISION)/spare_report_bad/verdict.txt \
+	  && grep -q "^SPARE REPORT FAIL" build/checks/$(REVISION)/spare_report_bad/verdict.txt \
+	  || { echo "spare-report-selftest: the check did not fail both bad spares"; exit 1; }
+	@echo "spare-report-selftest: the check failed the moved input and the loaded output, as it must"
 
 # CLOCK POWER
 # The power of the workload split by class of cell, the clock network's
