@@ -184,7 +184,7 @@ SIGNOFF_JOBS ?= 6
 RECORD ?=
 .PHONY: signoff signoff-revision final-checks scan-flush-final reset-sim-final sram-pins-final targets-final antenna-strict antenna-selftest \
   current-density current-density-selftest clock-report spare-sinks spare-sinks-selftest final-paths pictures density \
-  power-split power-split-selftest cts-power spare-report spare-report-selftest
+  power-split power-split-selftest cts-power spare-report spare-report-selftest sram-pins-spare-reset sram-pins-spare-reset-selftest
 
 # Both revisions, the base first, since the ECO starts from its database
 signoff:
@@ -202,7 +202,7 @@ signoff-revision: gds views
 
 final-checks: scan-flush-final reset-sim-final sram-pins-final targets-final antenna-strict \
   current-density current-density-selftest clock-report spare-sinks spare-sinks-selftest final-paths pictures density \
-  power-split power-split-selftest spare-report spare-report-selftest
+  power-split power-split-selftest spare-report spare-report-selftest sram-pins-spare-reset sram-pins-spare-reset-selftest
 
 scan-flush-final: $(BUILD)/final.odb
 	SCAN_FLUSH_DIR=build/checks/$(REVISION)/flush_final scripts/scan_flush.sh $(BUILD)/final.odb $(BUILD)/reports/scan_chains.txt
@@ -212,6 +212,26 @@ reset-sim-final: $(BUILD)/final.odb
 
 sram-pins-final: $(BUILD)/final.odb
 	NETLIST=$(BUILD)/final.v $(OPENROAD) scripts/check_sram_pins.tcl
+
+# The same check with every spare flop's reset on the core reset, as a metal
+# fix could connect it. The metal-only revision's own flops keep theirs.
+sram-pins-spare-reset: $(BUILD)/final.odb
+	@mkdir -p build/checks/$(REVISION)/spare_reset
+	OUT=build/checks/$(REVISION)/spare_reset/final_spare_reset.v $(OPENROAD) scripts/spare_reset_netlist.tcl
+	NETLIST=build/checks/$(REVISION)/spare_reset/final_spare_reset.v $(OPENROAD) scripts/check_sram_pins.tcl
+
+# The check must fail a copy in which a spare flop with a live reset gives
+# scan data to a register that drives an SRAM pin.
+sram-pins-spare-reset-selftest: $(BUILD)/final.odb
+	@mkdir -p build/checks/$(REVISION)/spare_reset_bad
+	BAD=1 OUT=build/checks/$(REVISION)/spare_reset_bad/final_bad.v $(OPENROAD) scripts/spare_reset_netlist.tcl
+	@NETLIST=build/checks/$(REVISION)/spare_reset_bad/final_bad.v $(OPENROAD) scripts/check_sram_pins.tcl \
+	  > build/checks/$(REVISION)/spare_reset_bad/verdict.txt 2>&1 || true
+	@grep -E "^(OFFENDER|FAIL|PASS)|Error" build/checks/$(REVISION)/spare_reset_bad/verdict.txt
+	@grep -q "^OFFENDER spare_[0-9]*_flop_[01] feeds .* and has RESET_B connected" build/checks/$(REVISION)/spare_reset_bad/verdict.txt \
+	  && grep -q "^FAIL" build/checks/$(REVISION)/spare_reset_bad/verdict.txt \
+	  || { echo "sram-pins-spare-reset-selftest: the check did not fail the spare flop ahead of an SRAM pin register"; exit 1; }
+	@echo "sram-pins-spare-reset-selftest: the check failed the spare flop ahead of an SRAM pin register, as it must"
 
 # The second revision has no floorplan of its own: its utilization at the
 # floorplan is the base's.
