@@ -4,6 +4,7 @@ set odb_file [expr { [info exists ::env(ODB)] ? [file normalize $::env(ODB)] : "
 set report_file [expr { [info exists ::env(REPORT)] ? [file normalize $::env(REPORT)] : "$report_dir/spare_report.txt" }]
 set plan_file $root_dir/build/fce/reports/spares.txt
 set used_file $report_dir/meco_spares.txt
+file delete -force $report_file
 
 set problems {}
 proc problem { message } {
