@@ -184,7 +184,7 @@ SIGNOFF_JOBS ?= 6
 RECORD ?=
 .PHONY: signoff signoff-revision final-checks scan-flush-final reset-sim-final sram-pins-final targets-final antenna-strict antenna-selftest \
   current-density current-density-selftest clock-report spare-sinks spare-sinks-selftest final-paths pictures density \
-  power-split power-split-selftest cts-power
+  power-split power-split-selftest cts-power spare-report spare-report-selftest sram-pins-spare-reset sram-pins-spare-reset-selftest
 
 # Both revisions, the base first, since the ECO starts from its database
 signoff:
@@ -202,7 +202,7 @@ signoff-revision: gds views
 
 final-checks: scan-flush-final reset-sim-final sram-pins-final targets-final antenna-strict \
   current-density current-density-selftest clock-report spare-sinks spare-sinks-selftest final-paths pictures density \
-  power-split power-split-selftest
+  power-split power-split-selftest spare-report spare-report-selftest sram-pins-spare-reset sram-pins-spare-reset-selftest
 
 scan-flush-final: $(BUILD)/final.odb
 	SCAN_FLUSH_DIR=build/checks/$(REVISION)/flush_final scripts/scan_flush.sh $(BUILD)/final.odb $(BUILD)/reports/scan_chains.txt
@@ -212,6 +212,26 @@ reset-sim-final: $(BUILD)/final.odb
 
 sram-pins-final: $(BUILD)/final.odb
 	NETLIST=$(BUILD)/final.v $(OPENROAD) scripts/check_sram_pins.tcl
+
+# The same check with every spare flop's reset on the core reset, as a metal
+# fix could connect it. The metal-only revision's own flops keep theirs.
+sram-pins-spare-reset: $(BUILD)/final.odb
+	@mkdir -p build/checks/$(REVISION)/spare_reset
+	OUT=build/checks/$(REVISION)/spare_reset/final_spare_reset.v $(OPENROAD) scripts/spare_reset_netlist.tcl
+	NETLIST=build/checks/$(REVISION)/spare_reset/final_spare_reset.v $(OPENROAD) scripts/check_sram_pins.tcl
+
+# The check must fail a copy in which a spare flop with a live reset gives
+# scan data to a register that drives an SRAM pin.
+sram-pins-spare-reset-selftest: $(BUILD)/final.odb
+	@mkdir -p build/checks/$(REVISION)/spare_reset_bad
+	BAD=1 OUT=build/checks/$(REVISION)/spare_reset_bad/final_bad.v $(OPENROAD) scripts/spare_reset_netlist.tcl
+	@NETLIST=build/checks/$(REVISION)/spare_reset_bad/final_bad.v $(OPENROAD) scripts/check_sram_pins.tcl \
+	  > build/checks/$(REVISION)/spare_reset_bad/verdict.txt 2>&1 || true
+	@grep -E "^(OFFENDER|FAIL|PASS)|Error" build/checks/$(REVISION)/spare_reset_bad/verdict.txt
+	@grep -q "^OFFENDER spare_[0-9]*_flop_[01] feeds .* and has RESET_B connected" build/checks/$(REVISION)/spare_reset_bad/verdict.txt \
+	  && grep -q "^FAIL" build/checks/$(REVISION)/spare_reset_bad/verdict.txt \
+	  || { echo "sram-pins-spare-reset-selftest: the check did not fail the spare flop ahead of an SRAM pin register"; exit 1; }
+	@echo "sram-pins-spare-reset-selftest: the check failed the spare flop ahead of an SRAM pin register, as it must"
 
 # The second revision has no floorplan of its own: its utilization at the
 # floorplan is the base's.
@@ -312,6 +332,26 @@ spare-sinks-selftest: $(BUILD)/final.odb
 	@grep -q "FAIL fanout" build/checks/$(REVISION)/spare_bad/verdict.txt && grep -q "^FAIL:" build/checks/$(REVISION)/spare_bad/verdict.txt \
 	  || { echo "spare-sinks-selftest: the check did not fail the full leaf"; exit 1; }
 	@echo "spare-sinks-selftest: the check failed the full leaf, as it must"
+
+# SPARE ISLANDS
+# Every island with its cells, and a failure for any spare cell that is not
+# left tied and open (a spare flop sits in its scan chain, on its clock).
+spare-report: $(BUILD)/final.odb
+	$(OPENROAD) scripts/spare_report.tcl
+
+# The check must fail a copy with one spare input on a logic net and one
+# spare output driving a buffer.
+spare-report-selftest: $(BUILD)/final.odb
+	@mkdir -p build/checks/$(REVISION)/spare_report_bad
+	BAD_ODB=build/checks/$(REVISION)/spare_report_bad/final_bad.odb $(OPENROAD) scripts/spare_report_bad_db.tcl
+	@ODB=build/checks/$(REVISION)/spare_report_bad/final_bad.odb REPORT=build/checks/$(REVISION)/spare_report_bad/spare_report.txt \
+	  $(OPENROAD) scripts/spare_report.tcl > build/checks/$(REVISION)/spare_report_bad/verdict.txt 2>&1 || true
+	@grep -E "FAIL|PASS|Error" build/checks/$(REVISION)/spare_report_bad/verdict.txt
+	@grep -q "^FAIL spare_0_nand2/A is on .*, not on a tie net" build/checks/$(REVISION)/spare_report_bad/verdict.txt \
+	  && grep -q "^FAIL spare_1_inv_0 drives selftest_load/A" build/checks/$(REVISION)/spare_report_bad/verdict.txt \
+	  && grep -q "^SPARE REPORT FAIL" build/checks/$(REVISION)/spare_report_bad/verdict.txt \
+	  || { echo "spare-report-selftest: the check did not fail both bad spares"; exit 1; }
+	@echo "spare-report-selftest: the check failed the moved input and the loaded output, as it must"
 
 # CLOCK POWER
 # The power of the workload split by class of cell, the clock network's
