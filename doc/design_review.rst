@@ -4,7 +4,8 @@ Design review
 The plan was read against the requirements by readers who had no part in writing it.
 Each finding below has the case that fails, its severity, the fix now in ``plan.rst`` or ``interface.rst`` (or the reason for none), and the test or run that covers it.
 Rows DR1 to DR13 come from the first reading, and rows R1 to R6 from a second one.
-Rows E1 to E3 come from a reading of the second revision's change (``eco/rtl.patch`` and the plan's section Second revision) against the requirements and the plan, by a reader who had no part in the change.
+Rows E1 to E3 come from a reading of the second revision's change (``eco/fce_eco/rtl.patch`` and the plan's section Second revision) against the requirements and the plan, by a reader who had no part in the change.
+Rows M1 to M3 come from a reading of release 1.2's plan (the plan's sections Spare cells and Third revision) against the project as it stood at release 1.1.
 A cover marked *planned* is not built yet.
 
 .. list-table::
@@ -126,6 +127,23 @@ A cover marked *planned* is not built yet.
      - moderate
      - The testbench change in ``eco/`` adds the read-back, generated cases for ``LEAVE_K`` from 1 to 15 and a sustained workload at ``LEAVE_K`` above 0.
      - bench runs of ``designs/fce_eco.json``
+   * - M1
+     - make applied every patch in ``eco/`` to one copy, which fed the second revision's bench, synthesis and sign-off. The ``late`` change edits the ``STATUS`` term of the read mux in ``fce_regs.sv``, which is context of the ``LEAVE_K`` hunk, so one patch fails to apply; written apart, ``fce_eco`` would carry ``late`` and ``fce_meco`` ``LEAVE_K`` (about 245 cells that no island holds), and the second revision's synthesis, which depended on ``eco/rtl.patch`` alone, would not rebuild.
+     - serious
+     - Each revision keeps its patches in a folder of its own (``eco/fce_eco/``, ``eco/fce_meco/``), ``make eco-src`` and ``make meco-src`` apply them to copies of their own (``build/eco/src``, ``build/meco/src``), and each revision's synthesis depends on its own patches only. ``fce_meco`` is patched from the base.
+     - both copies from a clean clone in the release run; the ``fce_eco`` copy is equal to release 1.1's (``diff -r`` against R016's), its ``LEAVE_K`` = 0 stream matches ``fce``'s, and the ``fce_meco`` bench runs the ``late`` run (``make eco-ci``, ``make meco-ci``)
+   * - M2
+     - The flow destroys and reroutes the 16 wide trunk, H-tree and tap nets on Metal4 and Metal5 whenever the detailed router runs on a routed database. A metal-only stage written that way redraws Metal5 and Via4, and ``[frozen]`` with ``base_layers``, ``pins`` and ``outline`` compares cells, fill, pins and the outline, not wires, so it would pass as a Metal1 to Metal4 change.
+     - serious
+     - The metal-only stage routes only the changed nets, in a scratch session from the base's DEF with every other net held as special wiring and Metal4 as the top layer, and splices the result. ``[frozen]`` also keeps ``ports``, ``pin_order`` and ``clock_tree``, and its ``layers`` hold Metal5, TopVia1 and TopMetal1.
+     - sign-off's ``frozen`` check at ``fce_meco``; ``make clock-report`` at ``fce_meco`` against the base's; the stage's report of the layers each rerouted net uses before and after
+   * - M3
+     - Spare flops with their resets tied look like registers without a live reset, so the stitcher may put one directly ahead of a register that drives an SRAM pin (DR6). A metal change that connects its reset then fails ``scripts/check_sram_pins.tcl``. The second revision's splice of its eight flops, whose resets are live, skipped only synchronizer pairs and had the same gap.
+     - serious
+     - The stitcher counts every spare flop as a flop with a live reset, and the ECO stage never splices a flop directly ahead of a guarded register or next to a spare flop.
+     - ``make sram-pins-final`` at all three levels, and ``make sram-pins-spare-reset`` on a copy of the base's netlist with every spare flop's reset on the core reset (its self-test fails a copy with a live-reset spare ahead of an SRAM-pin register)
 
-The reading also worked these cases without finding a fault: the compare against the rule for every 40-bit sum, ``UPDATE_SHIFT`` and ``LEAVE_K`` from 0 to 15 and every old value (a SAT proof, ``LEAVE_K`` = 0 equal to the base), hold on the new flops (the like path from ``SOLVER_CTRL`` to its copy has +0.157 ns at fast in R006), the frame-start copy on the same gate and edge as the other fields, reset of both new registers by the core reset, the eight flops in chains 0 to 6 (six chains of 861 and one of 860), read-back in both revisions, and the 200-cell allowance (about 15 output gates, 4 read-back bits and 30 ``old_term`` inputs change, and about 105 compare cells and 8 flops are added).
+The reading also found these lesser points, which changed the plan: a read-to-clear ``late`` would be lost when a cfg reset cut a read that the core had executed, so the flag is cleared by writing 1; with ``est_ready`` high every frame takes 1,505 cycles, so ``late`` reports backpressure only and its cases hold ``est_ready`` low; islands are about 280 um2 and the change needs about 17 cells near ``u_regs``; the free-running spare flops cost about 0.5 to 1 mW against the power goal; and two islands near ``u_port_cfg`` hold ``cfg_clk`` flops.
+
+The reading of the second revision also worked these cases without finding a fault: the compare against the rule for every 40-bit sum, ``UPDATE_SHIFT`` and ``LEAVE_K`` from 0 to 15 and every old value (a SAT proof, ``LEAVE_K`` = 0 equal to the base), hold on the new flops (the like path from ``SOLVER_CTRL`` to its copy has +0.157 ns at fast in R006), the frame-start copy on the same gate and edge as the other fields, reset of both new registers by the core reset, the eight flops in chains 0 to 6 (six chains of 861 and one of 860), read-back in both revisions, and the 200-cell allowance (about 15 output gates, 4 read-back bits and 30 ``old_term`` inputs change, and about 105 compare cells and 8 flops are added).
 
