@@ -184,16 +184,18 @@ The SRAM macros are counted with their own drawn layers.
 Revisions
 ---------
 
-Two revisions ship, ``fce`` and ``fce_eco``.
-They have the same ports, pins, pin order, outline, clock tree, macros and power grid, so the pin orders above and the chip's grid serve both.
-They differ only in ``SOLVER_CTRL[11:8]``, which reads 0 in ``fce`` and is the ``LEAVE_K`` field in ``fce_eco`` (``interface.rst``).
-With ``LEAVE_K`` at its reset value of 0, ``fce_eco`` gives the same estimate stream as ``fce``, cycle for cycle.
-Inside the block, ``fce_eco`` has eight more flops in the register block, a threshold compare beside the solver's shifter, and a two-cycle setup exception from the frame-start copy of ``SOLVER_CTRL`` to the lanes in its functional constraints.
+Three revisions ship, ``fce``, ``fce_eco`` and ``fce_meco``.
+They have the same ports, pins, pin order, outline, clock tree, macros and power grid, so the pin orders above and the chip's grid serve all three.
+
+- ``fce_eco`` differs only in ``SOLVER_CTRL[11:8]``, which reads 0 in ``fce`` and is the ``LEAVE_K`` field in ``fce_eco`` (``interface.rst``). With ``LEAVE_K`` at its reset value of 0 it gives the same estimate stream as ``fce``, cycle for cycle. Inside the block it has eight more flops in the register block, a threshold compare beside the solver's shifter, and a two-cycle setup exception from the frame-start copy of ``SOLVER_CTRL`` to the lanes in its functional constraints. It is an ECO with new cells, so it needs a full mask set.
+- ``fce_meco`` differs only in ``STATUS[4]``, the sticky ``late`` flag, and in completing a write to ``STATUS`` without ``reg_err`` (``interface.rst``). Its estimate stream is ``fce``'s, cycle for cycle, and its constraints are ``fce``'s. It is made from the base's spare cells by metal and via changes alone: it shares every base layer of ``fce`` (wells, diffusion, poly, contacts and the cells' own shapes, fill included), and Metal5, TopVia1 and TopMetal1, so a wafer of ``fce`` held before Metal1 can be finished as ``fce_meco`` with new masks for Metal1 to Metal4 and Via1 to Via4 only.
+
+The base holds 63 spare-cell islands of 20 cells (``plan.rst``, Spare cells), which later fixes of the same kind can use.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the base into ``build/fce/views``, and ``make views REVISION=fce_eco`` those of the second revision into ``build/fce_eco/views``:
+``make views`` writes the views of the base into ``build/fce/views``, and ``make views REVISION=fce_eco`` and ``REVISION=fce_meco`` those of the later revisions into ``build/fce_eco/views`` and ``build/fce_meco/views``:
 
 - ``fce.gds`` and an abstract ``fce.lef``;
 - ``fce_slow.lib`` and ``fce_fast.lib``, each written in a session of its own corner from the functional constraints without the port driving cell;
