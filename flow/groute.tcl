@@ -143,10 +143,10 @@ if { $failed || $overflow != 0 } {
 # REPAIR
 # Electrical limits are repaired on the routed estimate, with a fifth of
 # margin on capacitance because one SRAM output came out 15% over its limit
-# once routed. The SRAM outputs are held to 40 fF, since the few whose
-# capture register stands far from the pin read over a third more when
-# extracted (run R017: u_bank_a1 A_DOUT[36], 255 um of wire, 69.3 fF against
-# the limit of 64 and under 51 fF estimated here). Timing is repaired only within its margins, since every
+# once routed. The SRAM outputs are held to 25 fF, since the few whose
+# capture register stands far from the pin read about twice this estimate
+# when extracted (run R017: u_bank_a1 A_DOUT[36], 255 um from its register,
+# 69.3 fF against the limit of 64 where 30 to 40 fF was estimated here). Timing is repaired only within its margins, since every
 # change reroutes the nets it touches. Setup keeps 0.3 ns here because the
 # extracted wires read up to 0.2 ns slower than this estimate.
 set setup_margin 0.3
@@ -157,7 +157,7 @@ set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 global_route -start_incremental
 set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "direction == output"]
-set_max_capacitance 0.040 $sram_outputs
+set_max_capacitance 0.025 $sram_outputs
 repair_design -cap_margin 20
 if { $worst_setup < $setup_margin } {
   repair_timing -setup -setup_margin $setup_margin
