@@ -59,6 +59,37 @@ proc report_slack { file } {
   puts [read [open $file]]
 }
 
+# LONG SRAM OUTPUTS
+# An SRAM output whose load stands more than 200 um away gets a buffer at the
+# pin. Such a net read 69.3 fF extracted against the macro pin's limit of
+# 64 fF, where this stage estimated 30 to 40 fF and a capacitance limit set
+# on the macro pin was not repaired (run R017: u_bank_a1 A_DOUT[36], 304 um
+# from its capture register). Extraction gave about 0.23 fF a micron at
+# slow, so 200 um keeps a quarter of margin.
+set long_limit [dbu 200]
+set long_outputs 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "direction == output"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set far 0
+  foreach load [$net getITerms] {
+    if { $load ne $iterm } {
+      set box [$load getBBox]
+      set far [expr { max($far, abs([$box xCenter] - $x) + abs([$box yCenter] - $y)) }]
+    }
+  }
+  if { $far > $long_limit } {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -location [list [microns $x] [microns $y]] \
+      -buffer_name sram_out_buffer_$long_outputs -net_name sram_out_$long_outputs
+    puts "[get_full_name $pin] drives a load [microns $far] um away, buffered at the pin"
+    incr long_outputs
+  }
+}
+
 # SRAM PIN DIODES
 # The SRAM abstracts carry no antenna areas, so check_antennas sees neither a
 # long wire into an SRAM input nor one from an SRAM output onto a gate. Each
@@ -143,10 +174,7 @@ if { $failed || $overflow != 0 } {
 # REPAIR
 # Electrical limits are repaired on the routed estimate, with a fifth of
 # margin on capacitance because one SRAM output came out 15% over its limit
-# once routed. The SRAM outputs are held to 25 fF, since the few whose
-# capture register stands far from the pin read about twice this estimate
-# when extracted (run R017: u_bank_a1 A_DOUT[36], 255 um from its register,
-# 69.3 fF against the limit of 64 where 30 to 40 fF was estimated here). Timing is repaired only within its margins, since every
+# once routed. Timing is repaired only within its margins, since every
 # change reroutes the nets it touches. Setup keeps 0.3 ns here because the
 # extracted wires read up to 0.2 ns slower than this estimate.
 set setup_margin 0.3
@@ -156,8 +184,6 @@ report_slack $report_dir/9_groute.before_repair.slack.rpt
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 global_route -start_incremental
-set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "direction == output"]
-set_max_capacitance 0.025 $sram_outputs
 repair_design -cap_margin 20
 if { $worst_setup < $setup_margin } {
   repair_timing -setup -setup_margin $setup_margin
