@@ -40,7 +40,7 @@ spares: $(BASE)/5_1_spares.odb
 stitch: $(BASE)/5_2_stitch.odb
 repair: $(BASE)/6_repair.odb
 detail_place: $(BASE)/7_detail_place.odb
-flow-ci: place
+flow-ci: place spares
 
 # STAGES
 # Each stage depends on a hash of its inputs, which flow/hash.sh rewrites only
