@@ -150,3 +150,28 @@ def run_frame(banks, samples, solver_ctrl, currents, threshold_k=0):
     new_currents = solve(rhs, normal, currents, update_shift, threshold_k)
     words = estimate_words(new_currents, moments(new_currents, coords, moment_shift))
     return words, rhs, new_currents
+
+
+# LATE FLAG
+# STATUS[4] of the third revision. LATENCY and the flag load at the edge after the one at which
+# est_last moves, and a STATUS write acts at its fourth core edge.
+
+LATE_LIMIT = 1600
+LATENCY_HOLD = 4095
+LATE_BIT = 1 << 4
+
+
+def latency_figure(cycles):
+    return min(cycles, LATENCY_HOLD)
+
+
+def late_flag(late, latency=None, status_write=None, core_reset=False):
+    """The flag after one core_clk edge, at which LATENCY may load and a STATUS write may act."""
+    if core_reset:
+        return False
+    # A set and a clearing write at the same edge leave the flag set.
+    if latency is not None and latency_figure(latency) > LATE_LIMIT:
+        return True
+    if status_write is not None and status_write & LATE_BIT:
+        return False
+    return late

@@ -672,6 +672,114 @@ LEAVE_CASES = {
 ALL_CASES = {**CASES, **LEAVE_CASES}
 
 
+# THIRD REVISION CASES
+# Steps of the third revision's late run, one a line after the step count: the operation in bits
+# 63:60, the flag after the step in bit 56, a cycle count in bits 55:40, an edge offset in bits
+# 39:32 and a register word in bits 31:0. Frames are the nominal case's, in turn.
+
+LATE_FRAME = 1         # est_last moves the given cycles after the 64th word, or at 1,505 with 0
+LATE_STALL = 2         # est_ready held low for the given cycles after the 64th word
+LATE_WRITE = 3         # STATUS written with the word
+LATE_READ = 4          # STATUS read
+LATE_LATENCY = 5       # LATENCY read, which must give the word
+LATE_CORE_RESET = 6
+LATE_CFG_RESET = 7
+LATE_MEET = 8          # last word held past the given cycles, then a STATUS write acting offset edges after LATENCY loads
+
+# With est_ready held high every frame takes 1,505 cycles (doc/interface.rst).
+NATURAL_LATENCY = 1505
+
+
+def late_step(op, cycles=0, offset=0, word=0):
+    return op, cycles, offset, word
+
+
+def late_run(steps):
+    late = False
+    latency = 0
+    lines = []
+    for op, cycles, offset, word in steps:
+        if op == LATE_FRAME:
+            taken = cycles or NATURAL_LATENCY
+            assert taken >= NATURAL_LATENCY
+            latency = fce.latency_figure(taken)
+            late = fce.late_flag(late, latency=taken)
+        elif op == LATE_STALL:
+            # est_last moves after the stall, so only a lower bound is known.
+            assert cycles >= fce.LATE_LIMIT
+            latency = fce.LATENCY_HOLD if cycles >= fce.LATENCY_HOLD else None
+            late = fce.late_flag(late, latency=cycles + 1)
+        elif op == LATE_WRITE:
+            late = fce.late_flag(late, status_write=word)
+        elif op == LATE_LATENCY:
+            assert latency is not None
+            word = latency
+        elif op == LATE_CORE_RESET:
+            late = fce.late_flag(late, core_reset=True)
+            latency = 0
+        elif op == LATE_MEET:
+            assert cycles >= fce.LATE_LIMIT and -1 <= offset <= 1
+            for edge in sorted({0, offset}):
+                late = fce.late_flag(late, latency=cycles + 1 if edge == 0 else None,
+                                     status_write=word if edge == offset else None)
+            latency = None
+        else:
+            assert op in (LATE_READ, LATE_CFG_RESET)
+        lines.append(op << 60 | int(late) << 56 | cycles << 40 | (offset & 0xFF) << 32 | word)
+    return lines
+
+
+def case_late_flag():
+    frame, stall, write, read, latency = LATE_FRAME, LATE_STALL, LATE_WRITE, LATE_READ, LATE_LATENCY
+    steps = [
+        late_step(read),
+        late_step(frame), late_step(latency), late_step(read),
+        late_step(stall, 1700), late_step(read),
+        late_step(frame), late_step(read),
+        late_step(write, word=0xFFFF_FFEF), late_step(read),
+        late_step(write, word=0x0000_0010), late_step(read),
+        late_step(write, word=0x0000_0010), late_step(read),
+        late_step(frame, 1600), late_step(latency), late_step(read),
+        late_step(frame, 1601), late_step(latency), late_step(read),
+        late_step(frame, 1600), late_step(read),
+        late_step(LATE_CFG_RESET), late_step(read),
+        late_step(write, word=0xFFFF_FFFF), late_step(read),
+        late_step(stall, 4200), late_step(latency), late_step(read),
+        late_step(LATE_CORE_RESET), late_step(read), late_step(latency),
+        late_step(frame, 1601), late_step(read),
+        late_step(LATE_CORE_RESET), late_step(read),
+        late_step(frame, 2000), late_step(write, word=0x0000_0010), late_step(read),
+        late_step(frame), late_step(latency), late_step(read),
+    ]
+    lines = late_run(steps)
+    reads = [line >> 56 & 1 for line in lines if line >> 60 == read]
+    assert 0 in reads and 1 in reads
+    return lines
+
+
+def case_late_meet():
+    rng = random.Random(31)
+
+    # Each offset from a set and from a clear flag, and one later write with bit 4 clear
+    offsets = [0, -1, 1, -1, 1, 0, 0, 1, -1]
+    steps = []
+    for offset in offsets:
+        steps.append(late_step(LATE_MEET, 1650, offset, rng.getrandbits(32) | fce.LATE_BIT))
+        steps.append(late_step(LATE_READ))
+    steps.append(late_step(LATE_MEET, 1650, 1, rng.getrandbits(32) & ~fce.LATE_BIT))
+    steps.append(late_step(LATE_READ))
+    lines = late_run(steps)
+    outcomes = [(line >> 32 & 0xFF, line >> 56 & 1) for line in lines if line >> 60 == LATE_MEET]
+    assert {(0xFF, 1), (0, 1), (1, 0), (1, 1)} <= set(outcomes)
+    return lines
+
+
+LATE_CASES = {
+    "late_flag": case_late_flag,
+    "late_meet": case_late_meet,
+}
+
+
 # OUTPUT
 
 def write_hex(path, values, digits):
@@ -693,9 +801,16 @@ def write_case(folder, banks, solver_ctrl, frames, results):
     write_hex(folder / "rhs.hex", [v for words, rhs, currents in results for v in rhs], 8)
 
 
+def write_late_case(folder, lines):
+    folder.mkdir(parents=True, exist_ok=True)
+    write_hex(folder / "steps.hex", [len(lines)] + lines, 16)
+
+
 def write_all(root):
     for name, build in ALL_CASES.items():
         write_case(root / name, *build())
+    for name, build in LATE_CASES.items():
+        write_late_case(root / name, build())
 
 
 def check(root):
@@ -703,7 +818,7 @@ def check(root):
     with tempfile.TemporaryDirectory() as scratch:
         fresh = Path(scratch)
         write_all(fresh)
-        for name in ALL_CASES:
+        for name in [*ALL_CASES, *LATE_CASES]:
             generated = {p.name for p in (fresh / name).iterdir()}
             committed = {p.name for p in (root / name).iterdir()} if (root / name).is_dir() else set()
             problems += [f"{name}/{f}: missing" for f in sorted(generated - committed)]

@@ -471,6 +471,134 @@ def test_nominal_currents_mostly_inside_range():
         assert max(currents) < fce.CURRENT_MAX
 
 
+# LATE FLAG
+
+@pytest.mark.parametrize("latency", [1601, 1602, 2000, 4095, 4096, 60000])
+def test_late_set_above_limit(latency):
+    assert fce.late_flag(False, latency=latency)
+    assert fce.late_flag(True, latency=latency)
+
+
+@pytest.mark.parametrize("latency", [0, 1505, 1599, 1600])
+def test_late_not_set_at_or_below_limit(latency):
+    assert not fce.late_flag(False, latency=latency)
+    assert fce.late_flag(True, latency=latency)
+
+
+def test_late_figure_holds_at_4095():
+    assert fce.latency_figure(1601) == 1601
+    assert fce.latency_figure(4095) == 4095
+    assert fce.latency_figure(9000) == 4095
+
+
+@pytest.mark.parametrize("word, cleared", [
+    (0x0000_0010, True),
+    (0xFFFF_FFFF, True),
+    (0x5A5A_5A5A | 0x10, True),
+    (0xFFFF_FFEF, False),
+    (0x0000_0000, False),
+    (0x0000_0008, False),
+    (0x0000_0020, False),
+])
+def test_late_cleared_by_write_with_bit_4(word, cleared):
+    assert fce.late_flag(True, status_write=word) == (not cleared)
+    assert not fce.late_flag(False, status_write=word)
+
+
+def test_late_set_wins_over_clearing_write_in_one_edge():
+    assert fce.late_flag(False, latency=1601, status_write=0x10)
+    assert fce.late_flag(True, latency=1601, status_write=0xFFFF_FFFF)
+    assert not fce.late_flag(True, latency=1600, status_write=0x10)
+
+
+def test_late_cleared_by_core_reset():
+    assert not fce.late_flag(True, core_reset=True)
+    assert not fce.late_flag(False, core_reset=True)
+    assert fce.late_flag(True)
+
+
+@pytest.mark.parametrize("offset, start, expected", [
+    (-1, False, True), (-1, True, True),
+    (0, False, True), (0, True, True),
+    (1, False, False), (1, True, False),
+])
+def test_late_meet_outcome(offset, start, expected):
+    steps = [gen_cases.late_step(gen_cases.LATE_FRAME, 1700)] if start else []
+    steps.append(gen_cases.late_step(gen_cases.LATE_MEET, 1650, offset, 0x10))
+    lines = gen_cases.late_run(steps)
+    assert len(lines) == 1 + start and lines[0] >> 56 & 1 == (start or expected)
+    assert bool(lines[-1] >> 56 & 1) == expected
+
+
+# Replay a late case from its file alone, with the rules written out apart from the model
+def late_reference(folder, limit=1600, set_wins=True, cfg_clears=False, core_keeps=False, any_write_clears=False):
+    lines = [int(v, 16) for v in read_hex(folder / "steps.hex", 16)]
+    count = lines[0]
+    assert len(lines) == count + 1
+    late = 0
+    latency = 0
+    replay = []
+    for line in lines[1:]:
+        op, flag, cycles = line >> 60, line >> 56 & 15, line >> 40 & 0xFFFF
+        offset, word = (line >> 32 & 0xFF) - (line >> 32 & 0x80) * 2, line & 0xFFFFFFFF
+        assert flag in (0, 1)
+        clears = bool(word & 0x10) or any_write_clears
+        if op == 1:
+            taken = cycles or 1505
+            latency = min(taken, 4095)
+            late |= latency > limit
+        elif op == 2:
+            late |= cycles + 1 > limit
+            latency = 4095 if cycles >= 4095 else None
+        elif op == 3:
+            late = 0 if clears else late
+        elif op == 5:
+            assert word == latency
+        elif op == 6:
+            late = late if core_keeps else 0
+            latency = 0
+        elif op == 7:
+            late = 0 if cfg_clears else late
+        elif op == 8:
+            assert offset in (-1, 0, 1) and cycles > limit
+            if offset > 0 or (offset == 0 and not set_wins):
+                late = 0 if clears else 1
+            else:
+                late = 1
+            latency = None
+        else:
+            assert op == 4 and cycles == 0 and word == 0
+        replay.append(late)
+    return [line >> 56 & 1 for line in lines[1:]], replay
+
+
+@pytest.mark.parametrize("name", list(gen_cases.LATE_CASES))
+def test_late_case_files_match_reference(name):
+    expected, replay = late_reference(CASES_DIR / name)
+    assert expected == replay
+
+
+@pytest.mark.parametrize("rule", [
+    {"limit": 1599}, {"limit": 1601}, {"set_wins": False}, {"cfg_clears": True}, {"core_keeps": True},
+    {"any_write_clears": True},
+])
+def test_late_cases_fail_under_wrong_rules(rule):
+    assert any(late_reference(CASES_DIR / name, **rule)[0] != late_reference(CASES_DIR / name, **rule)[1]
+               for name in gen_cases.LATE_CASES)
+
+
+def test_late_cases_cover_the_rules():
+    steps = [int(v, 16) for name in gen_cases.LATE_CASES for v in read_hex(CASES_DIR / name / "steps.hex", 16)[1:]]
+    ops = [(s >> 60, s >> 40 & 0xFFFF) for s in steps]
+    assert (1, 1600) in ops and (1, 1601) in ops and (1, 0) in ops
+    assert any(op == 2 and cycles > 4095 for op, cycles in ops)
+    assert {6, 7} <= {op for op, cycles in ops}
+    meets = {((s >> 32 & 0xFF), s >> 56 & 1, s >> 4 & 1) for s in steps if s >> 60 == 8}
+    assert {(0xFF, 1, 1), (0, 1, 1), (1, 0, 1), (1, 1, 0)} <= meets
+    writes = {(s & 0xFFFFFFFF, s >> 56 & 1) for s in steps if s >> 60 == 3}
+    assert (0xFFFF_FFEF, 1) in writes and (0x10, 0) in writes
+
+
 # MOMENT ADDER CARRIES
 
 def test_booth_product_is_the_raised_product():
@@ -583,3 +711,15 @@ def test_check_fails_without_cases(tmp_path):
     result = run_check("--dir", str(tmp_path / "none"))
     assert result.returncode == 1
     assert "nominal/banks.hex: missing" in result.stdout
+
+
+def test_check_fails_on_edited_late_case(tmp_path):
+    shutil.copytree(CASES_DIR, tmp_path / "cases")
+    steps = tmp_path / "cases" / "late_meet" / "steps.hex"
+    lines = steps.read_text().splitlines(keepends=True)
+    lines[4] = f"{int(lines[4], 16) ^ 1 << 56:016x}\n"
+    steps.write_text("".join(lines))
+
+    result = run_check("--dir", str(tmp_path / "cases"))
+    assert result.returncode == 1
+    assert "late_meet/steps.hex: differs from line 5" in result.stdout
