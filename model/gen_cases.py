@@ -743,7 +743,7 @@ def case_late_flag():
         late_step(frame, 1601), late_step(latency), late_step(read),
         late_step(frame, 1600), late_step(read),
         late_step(LATE_CFG_RESET), late_step(read),
-        late_step(write, word=0xFFFF_FFFF), late_step(read),
+        late_step(write, word=0xFFFF_FFFF), late_step(read), late_step(latency),
         late_step(stall, 4200), late_step(latency), late_step(read),
         late_step(LATE_CORE_RESET), late_step(read), late_step(latency),
         late_step(frame, 1601), late_step(read),
