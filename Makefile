@@ -117,7 +117,7 @@ reset-sim: $(BASE)/1_synth.v
 	scripts/reset_sim.sh rtl
 	scripts/reset_sim.sh netlist $(BASE)/1_synth.v
 
-test: model-test signoff-ci stream flow-ci sram-pins reset-sim targets early antenna-selftest eco-ci power-split-selftest
+test: model-test signoff-ci stream flow-ci sram-pins reset-sim targets early antenna-selftest eco-ci meco-ci power-split-selftest
 
 # CLOCK TREE, ROUTING AND GDS
 .PHONY: cts groute route antenna final gds
@@ -380,6 +380,27 @@ eco: $(ECO_BUILD)/final.odb
 
 $(eval $(call stage,eco_synth,$(ECO_BUILD)/1_synth.v,,flow/synth.tcl flow/settings.tcl designs/fce_eco.json $(wildcard rtl/*.sv) $(wildcard eco/fce_eco/*.patch),\
   $(MAKE) --no-print-directory eco-src && $(ECO_ENV) $(YOSYS) flow/synth.tcl))
+
+# THIRD REVISION: FUNCTION
+# The third revision's bench judges the base's runs with the late flag and
+# adds its own late run. Its workload must give the base's stream.
+.PHONY: meco-bench meco-stream signoff-ci-meco meco-early meco-ci
+
+meco-bench: meco-src
+	python3 scripts/run_bench.py --design designs/fce_meco.json --jobs $(NUM_THREADS) --out build/mecobench/all
+
+meco-stream: meco-src
+	python3 scripts/run_bench.py --design designs/fce_meco.json --jobs $(NUM_THREADS) --only workload --out build/mecobench/stream
+	python3 scripts/compare_stream.py build/mecobench/stream/test=workload.log runs/streams/fce_workload.stream
+
+signoff-ci-meco: meco-src
+	signoff run signoff/fce_meco.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/meco_ci
+
+# MECO_BUILD is set in the synthesis section below, so it is named here only in the recipe.
+meco-early: meco-synth
+	signoff run signoff/fce_meco.toml --early $(MECO_BUILD)/1_synth.v -j $(NUM_THREADS)
+
+meco-ci: signoff-ci-meco meco-stream meco-early
 
 # SECOND REVISION: ECO
 # The patch is copied into the base's final database, placed, repaired,
