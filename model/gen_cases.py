@@ -674,8 +674,9 @@ ALL_CASES = {**CASES, **LEAVE_CASES}
 
 # THIRD REVISION CASES
 # Steps of the third revision's late run, one a line after the step count: the operation in bits
-# 63:60, the flag after the step in bit 56, a cycle count in bits 55:40, an edge offset in bits
-# 39:32 and a register word in bits 31:0. Frames are the nominal case's, in turn.
+# 63:60, whether a timed read sees the new LATENCY in bit 57, the flag after the step in bit 56, a
+# cycle count in bits 55:40, an edge offset in bits 39:32 and a register word in bits 31:0. Frames
+# are the nominal case's, in turn.
 
 LATE_FRAME = 1         # est_last moves the given cycles after the 64th word, or at 1,505 with 0
 LATE_STALL = 2         # est_ready held low for the given cycles after the 64th word
@@ -685,6 +686,7 @@ LATE_LATENCY = 5       # LATENCY read, which must give the word
 LATE_CORE_RESET = 6
 LATE_CFG_RESET = 7
 LATE_MEET = 8          # last word held past the given cycles, then a STATUS write acting offset edges after LATENCY loads
+LATE_PEEK = 9          # the same with a read of the register at the word's address
 
 # With est_ready held high every frame takes 1,505 cycles (doc/interface.rst).
 NATURAL_LATENCY = 1505
@@ -723,9 +725,16 @@ def late_run(steps):
                 late = fce.late_flag(late, latency=cycles + 1 if edge == 0 else None,
                                      status_write=word if edge == offset else None)
             latency = None
+        elif op == LATE_PEEK:
+            # A read returns what the registers held before its edge.
+            assert cycles >= fce.LATE_LIMIT and -1 <= offset <= 1 and word in (2, 3)
+            sees = offset > 0
+            late = fce.late_flag(late, latency=cycles + 1)
+            latency = None
         else:
             assert op in (LATE_READ, LATE_CFG_RESET)
-        lines.append(op << 60 | int(late) << 56 | cycles << 40 | (offset & 0xFF) << 32 | word)
+        seen = op == LATE_PEEK and sees
+        lines.append(op << 60 | int(seen) << 57 | int(late) << 56 | cycles << 40 | (offset & 0xFF) << 32 | word)
     return lines
 
 
@@ -768,6 +777,11 @@ def case_late_meet():
         steps.append(late_step(LATE_READ))
     steps.append(late_step(LATE_MEET, 1650, 1, rng.getrandbits(32) & ~fce.LATE_BIT))
     steps.append(late_step(LATE_READ))
+
+    # Reads at the load edge and on either side of it, from a clear flag and after a frame on time
+    for address, offset in [(2, 0), (3, 1), (2, 1), (3, 0), (2, -1), (3, -1)]:
+        steps.append(late_step(LATE_WRITE, word=fce.LATE_BIT) if address == 2 else late_step(LATE_FRAME))
+        steps.append(late_step(LATE_PEEK, 1650, offset, address))
     lines = late_run(steps)
     outcomes = [(line >> 32 & 0xFF, line >> 56 & 1) for line in lines if line >> 60 == LATE_MEET]
     assert {(0xFF, 1), (0, 1), (1, 0), (1, 1)} <= set(outcomes)

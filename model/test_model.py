@@ -531,7 +531,8 @@ def test_late_meet_outcome(offset, start, expected):
 
 
 # Replay a late case from its file alone, with the rules written out apart from the model
-def late_reference(folder, limit=1600, set_wins=True, cfg_clears=False, core_keeps=False, any_write_clears=False):
+def late_reference(folder, limit=1600, set_wins=True, cfg_clears=False, core_keeps=False, any_write_clears=False,
+                   read_sees_same_edge=False):
     lines = [int(v, 16) for v in read_hex(folder / "steps.hex", 16)]
     count = lines[0]
     assert len(lines) == count + 1
@@ -539,9 +540,9 @@ def late_reference(folder, limit=1600, set_wins=True, cfg_clears=False, core_kee
     latency = 0
     replay = []
     for line in lines[1:]:
-        op, flag, cycles = line >> 60, line >> 56 & 15, line >> 40 & 0xFFFF
+        op, seen, flag, cycles = line >> 60, line >> 57 & 7, line >> 56 & 1, line >> 40 & 0xFFFF
         offset, word = (line >> 32 & 0xFF) - (line >> 32 & 0x80) * 2, line & 0xFFFFFFFF
-        assert flag in (0, 1)
+        assert seen == 0 or op == 9
         clears = bool(word & 0x10) or any_write_clears
         if op == 1:
             taken = cycles or 1505
@@ -566,10 +567,16 @@ def late_reference(folder, limit=1600, set_wins=True, cfg_clears=False, core_kee
             else:
                 late = 1
             latency = None
+        elif op == 9:
+            assert offset in (-1, 0, 1) and cycles > limit and word in (2, 3)
+            late = 1
+            latency = None
+            late += 2 * (offset > 0 or (offset == 0 and read_sees_same_edge))
         else:
             assert op == 4 and cycles == 0 and word == 0
         replay.append(late)
-    return [line >> 56 & 1 for line in lines[1:]], replay
+        late &= 1
+    return [line >> 56 & 3 for line in lines[1:]], replay
 
 
 @pytest.mark.parametrize("name", list(gen_cases.LATE_CASES))
@@ -580,7 +587,7 @@ def test_late_case_files_match_reference(name):
 
 @pytest.mark.parametrize("rule", [
     {"limit": 1599}, {"limit": 1601}, {"set_wins": False}, {"cfg_clears": True}, {"core_keeps": True},
-    {"any_write_clears": True},
+    {"any_write_clears": True}, {"read_sees_same_edge": True},
 ])
 def test_late_cases_fail_under_wrong_rules(rule):
     assert any(late_reference(CASES_DIR / name, **rule)[0] != late_reference(CASES_DIR / name, **rule)[1]
@@ -597,6 +604,8 @@ def test_late_cases_cover_the_rules():
     assert {(0xFF, 1, 1), (0, 1, 1), (1, 0, 1), (1, 1, 0)} <= meets
     writes = {(s & 0xFFFFFFFF, s >> 56 & 1) for s in steps if s >> 60 == 3}
     assert (0xFFFF_FFEF, 1) in writes and (0x10, 0) in writes
+    peeks = {(s & 0xFFFFFFFF, s >> 32 & 0xFF, s >> 57 & 1) for s in steps if s >> 60 == 9}
+    assert peeks == {(a, o, int(o == 1)) for a in (2, 3) for o in (0xFF, 0, 1)}
 
 
 # MOMENT ADDER CARRIES

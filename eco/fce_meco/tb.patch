@@ -154,7 +154,7 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
            check_status(rdata);
        R_LATENCY:
          if (!maybe) begin
-@@ -2486,6 +2538,249 @@
+@@ -2486,6 +2538,290 @@
      check_quiet_registers();
    endtask
  
@@ -195,8 +195,8 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
 +  logic [63:0] late_steps [0:LATE_STEPS];
 +  int          late_count = 0;
 +  int          late_frame = 0;
-+  int          meet_judged = 0;
-+  int          meet_skipped = 0;
++  int          timed_judged = 0;
++  int          timed_skipped = 0;
 +  int          meet_set = 0;
 +
 +  task automatic load_late_case(input string name);
@@ -250,50 +250,85 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
 +  endtask
 +
 +  // The last word waits past the given cycles and is let go so that LATENCY loads offset edges
-+  // before the STATUS write acts. A trial whose count may be one edge out is not judged and is
-+  // repeated with the next frame.
-+  task automatic late_meet(input int cycles, input int offset, input logic [31:0] word, output bit outcome);
-+    longint write_edge;
-+    longint load_edge;
-+    bit     judged;
++  // before the request acts. A trial whose count may be one edge out is not judged and is repeated
++  // with the next frame.
++  task automatic timed_request(input int cycles, input int offset, input bit write, input logic [7:0] addr,
++                               input logic [31:0] word, output logic [31:0] data, output int latency_before,
++                               output bit late_before);
++    bit judged;
++    bit err;
 +    judged = 1'b0;
 +    if (offset < -1 || offset > 1) begin
-+      fail($sformatf("bench: a late_meet offset of %0d is not in -1 to 1", offset));
++      fail($sformatf("bench: a timed request offset of %0d is not in -1 to 1", offset));
 +      stop_request = 1'b1;
 +    end
 +    for (int attempt = 0; attempt < 8 && !judged; attempt++) begin
++      // a read is repeated from the state that the step started from
++      if (attempt > 0 && !write && addr == R_STATUS)
++        reg_wr(R_STATUS, 32'h10);
++      else if (attempt > 0 && !write)
++        late_frame_at(0);
 +      last_hold = 1'b1;
 +      last_release_tick = 64'h7FFF_FFFF_FFFF;
 +      push_case_frame(late_frame++);
 +      wait_last_word(cycles);
++      latency_before = model_latency;
++      late_before = model_late;
++      if (model_late_open && !write)
++        fail("bench: a timed read starts with STATUS.late not known");
 +      meet_offset = offset;
 +      meet_armed = 1'b1;
-+      reg_wr(R_STATUS, word);
++      reg_access(write, addr, word, data, err);
 +      meet_armed = 1'b0;
 +      if (frame_state == F_BUSY && due_word == 52) begin
-+        fail("bench: the last estimate word was still held when the STATUS write completed");
++        fail("bench: the last estimate word was still held when the timed request completed");
 +        last_release_tick = core_ticks;
 +      end
 +      wait_done(4 * CONTROL_CYCLES);
 +      last_hold = 1'b0;
 +      if (req_near) begin
-+        meet_skipped++;
++        timed_skipped++;
 +        continue;
 +      end
 +      judged = 1'b1;
-+      meet_judged++;
-+      write_edge = req_act_tick;
-+      load_edge = last_move_tick + 1;
-+      if (write_edge - load_edge != offset)
-+        fail($sformatf("bench: the STATUS write acted %0d edges after LATENCY loaded, %0d were planned",
-+                       write_edge - load_edge, offset));
-+      outcome = write_edge <= load_edge || !word[4];
-+      meet_set += outcome;
-+      model_late = outcome;
-+      model_late_open = 1'b0;
++      timed_judged++;
++      if (req_act_tick - last_move_tick - 1 != offset)
++        fail($sformatf("bench: the request acted %0d edges after LATENCY loaded, %0d were planned",
++                       req_act_tick - last_move_tick - 1, offset));
 +    end
 +    if (!judged)
-+      fail("bench: every STATUS write of a late_meet step met a core_clk edge next to its cfg_clk edge");
++      fail("bench: every timed request met a core_clk edge next to its cfg_clk edge");
++  endtask
++
++  // A write at or before the load edge leaves the late frame's flag set.
++  task automatic late_meet(input int cycles, input int offset, input logic [31:0] word, output bit outcome);
++    logic [31:0] data;
++    int          latency_before;
++    bit          late_before;
++    timed_request(cycles, offset, 1'b1, R_STATUS, word, data, latency_before, late_before);
++    outcome = offset <= 0 || !word[4];
++    meet_set += outcome;
++    model_late = outcome;
++    model_late_open = 1'b0;
++  endtask
++
++  // A read returns what the registers held before its edge, so it sees the load from the next edge on.
++  task automatic late_peek(input int cycles, input int offset, input logic [7:0] addr, output bit seen);
++    logic [31:0] data;
++    int          latency_before;
++    bit          late_before;
++    timed_request(cycles, offset, 1'b0, addr, 32'h0, data, latency_before, late_before);
++    if (addr == R_STATUS) begin
++      if (late_before)
++        fail("bench: a timed STATUS read starts with late set, so it cannot see the load");
++      seen = data[4];
++    end
++    else if (data == model_latency && data != latency_before)
++      seen = 1'b1;
++    else if (data == latency_before && data != model_latency)
++      seen = 1'b0;
++    else
++      fail($sformatf("bench: a timed LATENCY read gave %0d, the loads were %0d and %0d", data, latency_before, model_latency));
 +  endtask
 +
 +  task automatic late_after_core_reset();
@@ -341,6 +376,12 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
 +          late_meet(cycles, int'($signed(step[39:32])), step[31:0], outcome);
 +          if (outcome != flag)
 +            fail($sformatf("%s step %0d: the bench's rule gives late %b, the case has %b", name, s, outcome, flag));
++        end
++        9: begin
++          late_peek(cycles, int'($signed(step[39:32])), step[7:0], outcome);
++          if (outcome != step[57])
++            fail($sformatf("%s step %0d: the read %s the new value, the case has %b", name, s,
++                           outcome ? string'("saw") : string'("did not see"), step[57]));
 +        end
 +        default: begin
 +          fail($sformatf("%s step %0d: unknown operation in %016h", name, s, step));
@@ -397,14 +438,14 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
 +    run_late_case("late_meet");
 +    late_traffic();
 +    check_quiet_registers();
-+    $display("CHECK late: %0d frames set late, %0d timed write trials judged (%0d left late set), %0d skipped next to an edge",
-+             late_sets, meet_judged, meet_set, meet_skipped);
++    $display("CHECK late: %0d frames set late, %0d timed requests judged (%0d writes left late set), %0d skipped next to an edge",
++             late_sets, timed_judged, meet_set, timed_skipped);
 +  endtask
 +
    // WATCHDOG
    initial begin : stopper
      wait (stop_request);
-@@ -2529,6 +2824,7 @@
+@@ -2529,6 +2865,7 @@
        "cfg_reset":    watchdog_ns = 2.0e6;
        "both_resets":  watchdog_ns = 1.5e6;
        "settings":     watchdog_ns = 1.5e6;
@@ -412,7 +453,7 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
        default: ;
      endcase
  
-@@ -2575,6 +2871,7 @@
+@@ -2575,6 +2912,7 @@
        "cfg_reset":    run_cfg_reset();
        "both_resets":  run_both_resets();
        "settings":     run_settings();
