@@ -118,6 +118,7 @@ except = [
   "u_regs.frame_leave_k[2]_reg",
   "u_regs.frame_leave_k[3]_reg",
   "_090997_",
+  "_141460_",
   "_141466_",
   "_141556_",
   "_141577_",
@@ -142,14 +143,16 @@ except = [
   "_151827_",
   "_151829_",
   "_151831_",
-  "place23805",
+  "place23864",
+  "place23875",
+  "place23876",
   "place23879",
   "place23881",
-  "place23939",
+  "place23912",
   "place23960",
   "place23964",
-  "place23971",
-  "place23991",
+  "place23969",
+  "place23996",
 ]
 # end of except list
 reason = "the eight LEAVE_K flops of the second revision join the clock tree on the spare sinks that the base kept for them, and the ECO removes the base cells of the logic it replaces and moves the few cells that legalization of the new cells displaces"
