@@ -1,18 +1,18 @@
 name,figure,value
 fce,bench_latency_cycles,1505
-fce,cell_area_um2,880886
+fce,cell_area_um2,900309
 fce,core_area_um2,2.72417e+06
 fce,die_area_um2,2.81676e+06
 fce,excepted_endpoints,2914
 fce,exceptions,20
-fce,hold_slack_ns,0.061336
+fce,hold_slack_ns,0.045287
 fce,max_delays_ns,47.299
 fce,period_ns,7.299
-fce,power_mw,31.9134
-fce,setup_slack_ns,0.323758
+fce,power_mw,33.084
+fce,setup_slack_ns,0.531517
 fce,synth_cells,91246
-fce,timed_endpoints,27181
-fce,wire_length_um,3.36407e+06
+fce,timed_endpoints,27433
+fce,wire_length_um,3.38962e+06
 fce_eco,bench_latency_cycles,1505
 fce_eco,cell_area_um2,883573
 fce_eco,core_area_um2,2.72417e+06
