@@ -728,7 +728,7 @@ The signed-off figures of each class, with the run that made them, are in the RE
 .. image:: clock_tree.png
    :width: 100%
 
-The routed clock nets of run R015 by tree level (``make pictures``, ``scripts/clock_picture.py``): the trunk, the H-tree and the taps' nets in red along the strip's centre line, the branches in orange, the gate and unit nets in blue, the groups in green, the leaves in light blue and ``cfg_clk`` in purple at the west edge.
+The routed clock nets of run R018 by tree level (``make pictures``, ``scripts/clock_picture.py``): the trunk, the H-tree and the taps' nets in red along the strip's centre line, the branches in orange, the gate and unit nets in blue, the groups in green, the leaves in light blue and ``cfg_clk`` in purple at the west edge.
 
 Signal routing uses Metal2 to Metal5, with Metal1 left to the cells' own pins and rails.
 
