@@ -3,6 +3,7 @@ module fce_meco_patch (
   input  logic        latency_valid,
   input  logic [11:0] latency,
   input  logic        state_execute,
+  input  logic        executing,
   input  logic        op_write,
   input  logic        op_status,
   input  logic        write_late,
@@ -17,8 +18,9 @@ module fce_meco_patch (
   logic status_write;
   logic status_read;
 
+  // executing is the execute state of a request that is not refused
   assign status_write = state_execute & op_write & op_status;
-  assign status_read = state_execute & ~op_write & op_status;
+  assign status_read = executing & ~op_write & op_status;
 
   // A set wins over a clearing write in the same cycle
   assign late_next = (latency_valid & (latency > 12'd1600)) | (late & ~(status_write & write_late));

@@ -19,6 +19,7 @@ latency[9]        signal  u_control.latency[9]_reg/Q
 latency[10]       signal  u_control.latency[10]_reg/Q
 latency[11]       signal  u_control.latency[11]_reg/Q
 state_execute     signal  u_regs.state[2]_reg/Q
+executing         signal  _150650_/X
 op_write          signal  u_regs.op_write_reg/Q
 op_status         signal  u_regs.op_select[2]_reg/Q
 write_late        signal  u_port_cfg.req_wdata[4]_reg/Q
