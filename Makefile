@@ -186,11 +186,17 @@ RECORD ?=
   current-density current-density-selftest clock-report spare-sinks spare-sinks-selftest final-paths pictures density \
   power-split power-split-selftest cts-power
 
-# Both revisions, the base first, since the ECO starts from its database
+# The third revision has a folder of its own.
+ifeq ($(REVISION),fce_meco)
+SIGNOFF_DIR := build/signoff/meco_full
+endif
+
+# Every revision, the base first, since the others start from its database
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory REVISION=fce signoff-revision || status=1; \
 	$(MAKE) --no-print-directory REVISION=fce_eco signoff-revision || status=1; \
+	$(MAKE) --no-print-directory REVISION=fce_meco signoff-revision || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed, see above"; fi; \
 	exit $$status
 
@@ -407,6 +413,19 @@ meco-synth: $(MECO_BUILD)/1_synth.v
 
 $(eval $(call stage,meco_synth,$(MECO_BUILD)/1_synth.v,,flow/synth.tcl flow/settings.tcl designs/fce_meco.json $(wildcard rtl/*.sv) $(wildcard eco/fce_meco/*.patch),\
   $(MAKE) --no-print-directory meco-src && $(MECO_ENV) $(YOSYS) flow/synth.tcl))
+
+# THIRD REVISION: METAL-ONLY CHANGE
+# The patch is mapped onto spare cells of the base's islands and wired into
+# the base's final database. No cell moves, and only the changed nets are
+# routed again, below Metal5; the stage writes the GDS too.
+.PHONY: meco
+
+meco: $(MECO_BUILD)/final.odb
+
+$(eval $(call stage,meco,$(MECO_BUILD)/final.odb,$(BASE)/final.odb,flow/meco.tcl flow/meco_session.py eco/fce_meco/patch.v eco/fce_meco/ports.txt flow/gds.py flow/clock.tcl $(COMMON) $(BASE_SDC),\
+  $(MECO_ENV) SDC_FILES="$(BASE_SDC)" $(OPENROAD) flow/meco.tcl))
+
+$(MECO_BUILD)/final.gds: $(MECO_BUILD)/final.odb ;
 
 # LAYER DENSITY
 # Merged area of each drawn layer over the die, which the chip's fill must
