@@ -534,7 +534,7 @@ foreach gate $order {
 
 # REWIRING
 # Every pin moved puts its old and its new net on the list of nets that the
-# next round routes.
+# next round routes, with the pins that each gains.
 set changed {}
 set pending {}
 set left_tie {}
@@ -543,7 +543,7 @@ proc move { iterm net } {
   set old [$iterm getNet]
   if { $old ne "NULL" } {
     dict set changed [$old getName] 1
-    dict set pending [$old getName] 1
+    dict set pending [$old getName] lost 1
     if { [regexp "^${spare_prefix}\\d+_(high|low)_\\d+\$" [$old getName]] } {
       dict lappend left_tie [$old getName] [[$iterm getInst] getName]
     }
@@ -551,7 +551,9 @@ proc move { iterm net } {
   }
   $iterm connect $net
   dict set changed [$net getName] 1
-  dict set pending [$net getName] 1
+  dict update pending [$net getName] entry {
+    dict lappend entry pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
 }
 
 proc new_net { name } {
@@ -715,22 +717,31 @@ check_changed_nets
 # started from the database crashes. There every net but the ones to route
 # becomes special wiring, so no held wire can move, and the helper splices
 # the routed nets into the patched DEF, which is read back as the design.
+# A net with wires on Metal5 or above keeps them all, since those layers
+# are held, and gains its new pins by a branch. Every other changed net is
+# routed whole.
 proc route_round { round } {
-  global block build_dir report_dir flow_dir threads pending above_held used
-  set nets [dict keys $pending]
-  set pending {}
-  foreach name $nets {
+  global block build_dir report_dir flow_dir threads pending extended used
+  set lines {}
+  dict for {name entry} $pending {
     set net [$block findNet $name]
-    if { [$net getWire] ne "NULL" } {
-      if { ![below_held $net] } {
-        lappend above_held $name
+    if { [$net getWire] ne "NULL" && ![below_held $net] } {
+      if { [dict exists $entry lost] } {
+        error "net $name loses a pin, but its wires on Metal5 and above cannot be routed again"
       }
+      lappend lines "extend $name [dict get $entry pins]"
+      dict set extended $name 1
+      continue
+    }
+    if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
+    lappend lines "route $name"
   }
+  set pending {}
   write_def $build_dir/meco_patched.def
   set channel [open $build_dir/meco_nets.txt w]
-  puts $channel [join $nets "\n"]
+  puts $channel [join $lines "\n"]
   close $channel
   set drc $report_dir/meco_route$round.drc.rpt
   if { [catch { exec env MECO_STEP=route MECO_DEF_IN=$build_dir/meco_patched.def MECO_NETS=$build_dir/meco_nets.txt \
@@ -802,10 +813,10 @@ proc restore_dont_touch { } {
   }
 }
 
-set above_held {}
+set extended {}
 route_round 1
 restore_dont_touch
-log "routed [dict size $changed] nets"
+log "routed [dict size $changed] nets, [dict size $extended] of them by a branch"
 
 # ANTENNAS
 # A changed net that breaks the antenna rules takes the nearest free diode
@@ -863,7 +874,9 @@ file copy -force $base_dir/reports/scan_chains.txt $report_dir/scan_chains.txt
 # Every net but the changed ones, the special nets, the cells and the pins
 # must read exactly as in the base's DEF.
 set channel [open $build_dir/meco_nets.txt w]
-puts $channel [join [dict keys $changed] "\n"]
+foreach name [dict keys $changed] {
+  puts $channel [expr { [dict exists $extended $name] ? "extend $name -" : "route $name" }]
+}
 close $channel
 exec env MECO_STEP=compare MECO_BASE_DEF=$base_dir/final.def MECO_DEF_IN=$build_dir/final.def \
   MECO_NETS=$build_dir/meco_nets.txt MECO_REPORT=$report_dir/meco_rerouted.txt \
@@ -930,9 +943,10 @@ foreach spare [lsort -dictionary [dict keys $used]] {
   puts $channel [format "%-7s %-18s %-8s %-22s %s" $island $spare $role $master $use]
 }
 
-puts $channel "\nNets rerouted: [dict size $changed] (per layer in meco_rerouted.txt)"
-if { [llength $above_held] } {
-  puts $channel "Nets rerouted that had wires on Metal5 or above in the base: [join [lmap name $above_held { plain $name }] { }]"
+puts $channel "\nNets changed: [dict size $changed], [expr { [dict size $changed] - [dict size $extended] }] of them routed\
+  whole (per layer in meco_rerouted.txt)"
+if { [dict size $extended] } {
+  puts $channel "Nets that keep their wires, which reach Metal5, and gain a branch: [join [lmap name [dict keys $extended] { plain $name }] { }]"
 }
 foreach file [lsort -dictionary [glob $report_dir/meco_route*.txt]] {
   puts $channel "[file tail $file]: [string trim [read [open $file]]]"

@@ -12,9 +12,25 @@ root_dir = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 step = os.environ["MECO_STEP"]
 def_in = os.environ["MECO_DEF_IN"]
 report = os.environ["MECO_REPORT"]
-changed = [line.strip() for line in open(os.environ["MECO_NETS"]) if line.strip()]
+# For routing and comparing, each line of MECO_NETS is "route NET", a net
+# routed whole, or "extend NET PIN...", a net with wires above Metal4 that
+# keeps them and gains the pins by a branch. For timing it lists the output
+# pins of the used spares.
+routes = []
+extends = {}
+lines = [line.split() for line in open(os.environ["MECO_NETS"]) if line.strip()]
+for words in lines:
+    if step == "timing":
+        break
+    if len(words) == 2 and words[0] == "route":
+        routes.append(words[1])
+    elif len(words) > 2 and words[0] == "extend":
+        extends[words[1]] = words[2:]
+    else:
+        sys.exit(f"meco_session: unparsed line in {os.environ['MECO_NETS']}: {' '.join(words)}")
+changed = routes + list(extends) if step != "timing" else [words[0] for words in lines]
 if not changed:
-    sys.exit(f"meco_session: {os.environ['MECO_NETS']} names no net")
+    sys.exit(f"meco_session: {os.environ['MECO_NETS']} names nothing")
 
 tech = Tech()
 design = Design(tech)
@@ -170,18 +186,10 @@ if step == "route":
     if missing:
         fail(f"nets to route missing from {def_in}: {' '.join(missing[:5])}")
 
-    # HELD NETS
-    held = 0
-    for name, net in nets.items():
-        wire = net.getWire()
-        if name in changed:
-            if wire is not None:
-                fail(f"net {name} to route still has wires in {def_in}")
-            continue
-        if wire is None:
-            continue
-        net.setSpecial()
-        swire = odb.dbSWire_create(net, "ROUTED")
+    def wire_shapes(wire):
+        """The wire's rectangles as (layer, box) and its vias as (via, x, y)."""
+        rectangles = []
+        vias = []
         paths = odb.dbWirePathItr()
         paths.begin(wire)
         path = odb.dbWirePath()
@@ -191,13 +199,113 @@ if step == "route":
                 box = shape.shape
                 if box.isVia():
                     via = box.getTechVia() if box.getType() == odb.dbShape.TECH_VIA else box.getVia()
-                    x, y = box.getViaXY()
-                    odb.dbSBox_create(swire, via, x, y, "NONE")
+                    vias.append((via, *box.getViaXY()))
                 else:
-                    odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+                    rectangles.append((box.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+        return rectangles, vias
+
+    # BRANCHES
+    # A net that keeps its wires gains its new pins through a branch net that
+    # ends on a tap: a 1 um window of one of its wires on Metal2 to Metal4,
+    # taken out of the held wire with 2 um on each side so that the router
+    # can come in along the wire. The branch's wiring joins the net's in the
+    # splice, and the cut part of the held wire comes back with it.
+    window = 1000
+    gap = 2000
+    units = block.getDbUnitsPerMicron()
+    window, gap = window * units // 1000, gap * units // 1000
+    signal_layers = {"Metal2", "Metal3", "Metal4"}
+    carved = {}
+    stubs = {}
+    for name, pins in extends.items():
+        net = nets[name]
+        if net.getWire() is None:
+            fail(f"net {name} to extend has no wires in {def_in}")
+        added = []
+        for pin in pins:
+            inst_name, terminal = pin.rsplit("/", 1)
+            inst = block.findInst(inst_name)
+            iterm = inst.findITerm(terminal) if inst is not None else None
+            if iterm is None or iterm.getNet() is None or iterm.getNet().getName() != name:
+                fail(f"pin {pin} is not on net {name} in {def_in}")
+            added.append(iterm)
+        boxes = [iterm.getBBox() for iterm in added]
+        middle = (sum((box.xMin() + box.xMax()) / 2 for box in boxes) / len(boxes),
+                  sum((box.yMin() + box.yMax()) / 2 for box in boxes) / len(boxes))
+        rectangles, vias = wire_shapes(net.getWire())
+        best = None
+        for index, (layer, (x1, y1, x2, y2)) in enumerate(rectangles):
+            if layer.getName() not in signal_layers:
+                continue
+            along = 0 if x2 - x1 >= y2 - y1 else 1
+            low, high = ((x1, x2), (y1, y2))[along]
+            reach = window // 2 + gap + 2 * layer.getWidth()
+            if high - low < 2 * reach:
+                continue
+            centre = min(max(middle[along], low + reach), high - reach)
+            cut = (centre - window // 2 - gap, centre + window // 2 + gap)
+            point = (centre, (y1 + y2) / 2) if along == 0 else ((x1 + x2) / 2, centre)
+            overlaps = [other for other, (other_layer, other_box) in enumerate(rectangles)
+                        if other != index and other_layer.getName() == layer.getName()
+                        and other_box[along] < cut[1] and other_box[along + 2] > cut[0]
+                        and other_box[1 - along] < (y2, x2)[along] and other_box[3 - along] > (y1, x1)[along]]
+            on_via = [via for via, x, y in vias if cut[0] <= (x, y)[along] <= cut[1]
+                      and (y1, x1)[along] <= (y, x)[along] <= (y2, x2)[along]]
+            if overlaps or on_via:
+                continue
+            distance = abs(point[0] - middle[0]) + abs(point[1] - middle[1])
+            if best is None or distance < best[0]:
+                best = (distance, index, along, int(centre), tuple(int(value) for value in cut))
+        if best is None:
+            fail(f"net {name} has no wire on Metal2 to Metal4 long enough for a tap")
+        distance, index, along, centre, cut = best
+        layer, (x1, y1, x2, y2) = rectangles[index]
+        if along == 0:
+            tap = (centre - window // 2, y1, centre + window // 2, y2)
+            pieces_kept = [(x1, y1, cut[0], y2), (cut[1], y1, x2, y2)]
+            removed = (cut[0], y1, cut[1], y2)
+        else:
+            tap = (x1, centre - window // 2, x2, centre + window // 2)
+            pieces_kept = [(x1, y1, x2, cut[0]), (x1, cut[1], x2, y2)]
+            removed = (x1, cut[0], x2, cut[1])
+        carved[name] = (index, pieces_kept, layer, removed)
+        stub = odb.dbNet_create(block, f"meco_branch_{len(stubs) + 1}")
+        bterm = odb.dbBTerm_create(stub, f"meco_tap_{len(stubs) + 1}")
+        bterm.setIoType("INPUT")
+        bpin = odb.dbBPin_create(bterm)
+        odb.dbBox_create(bpin, layer, *tap)
+        bpin.setPlacementStatus("FIRM")
+        for iterm in added:
+            iterm.disconnect()
+            iterm.connect(stub)
+        stubs[name] = stub.getName()
+        log(f"{name}: branch from a tap on its {layer.getName()} at ({tap[0] / units:.2f}, {tap[1] / units:.2f}) "
+            f"to {' '.join(pins)}")
+
+    # HELD NETS
+    held = 0
+    for name, net in nets.items():
+        wire = net.getWire()
+        if name in routes:
+            if wire is not None:
+                fail(f"net {name} to route still has wires in {def_in}")
+            continue
+        if wire is None:
+            continue
+        rectangles, vias = wire_shapes(wire)
+        if name in carved:
+            index, pieces_kept, layer, removed = carved[name]
+            rectangles = [entry for other, entry in enumerate(rectangles) if other != index]
+            rectangles += [(layer, box) for box in pieces_kept]
+        net.setSpecial()
+        swire = odb.dbSWire_create(net, "ROUTED")
+        for layer, box in rectangles:
+            odb.dbSBox_create(swire, layer, *box, "NONE")
+        for via, x, y in vias:
+            odb.dbSBox_create(swire, via, x, y, "NONE")
         odb.dbWire_destroy(wire)
         held += 1
-    log(f"{held} nets held as special wiring, {len(changed)} to route")
+    log(f"{held} nets held as special wiring, {len(routes)} to route whole and {len(stubs)} branches")
 
     # ROUTE
     # The flow's layer adjustments, with Metal4 as the top layer, so that the
@@ -221,8 +329,26 @@ if step == "route":
         fail("the detailed router reported no violation count")
     violations = int(counts[-1])
 
-    open_nets = [f"{name} ({groups} pieces, {pins} pins)" for name in changed
+    open_nets = [f"{name} ({groups} pieces, {pins} pins)" for name in routes + list(stubs.values())
                  for groups, pins in [pieces(block.findNet(name))] if groups > 1]
+
+    # The router did not see the part of the held wire cut out for a tap,
+    # which comes back in the splice. A branch shape beside it must touch it
+    # or keep the layer's spacing.
+    for name, stub in stubs.items():
+        index, pieces_kept, layer, removed = carved[name]
+        rectangles, vias = wire_shapes(block.findNet(stub).getWire())
+        for via, x, y in vias:
+            for box in via.getBoxes():
+                if box.getTechLayer().getName() == layer.getName():
+                    rectangles.append((layer, (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())))
+        for shape_layer, box in rectangles:
+            if shape_layer.getName() != layer.getName():
+                continue
+            dx = max(removed[0] - box[2], box[0] - removed[2], 0)
+            dy = max(removed[1] - box[3], box[1] - removed[3], 0)
+            if (dx > 0 or dy > 0) and (dx * dx + dy * dy) ** 0.5 < layer.getSpacing():
+                open_nets.append(f"{stub} (within {layer.getSpacing()} of the cut part of {name} on {layer.getName()})")
 
     # SPLICE
     # The routed nets' entries replace theirs in the patched DEF. Vias that
@@ -238,6 +364,14 @@ if step == "route":
     missing_vias = [line for line in patched_vias[1:-1] if line not in routed_vias]
     if missing_vias:
         fail(f"the routed DEF lost vias of the patched one: {missing_vias[0].strip()}")
+    entries = dict(patched_nets)
+    for name in routes:
+        entries[name] = routed_nets[name]
+    for name, stub in stubs.items():
+        if "+ ROUTED" not in routed_nets[stub]:
+            fail(f"branch {stub} of {name} has no wires")
+        wiring = routed_nets[stub].split("+ ROUTED", 1)[1].rstrip().rstrip(";").rstrip()
+        entries[name] = entries[name].rstrip().rstrip(";").rstrip() + "\n      NEW" + wiring + " ;\n"
     with open(def_out, "w") as target:
         for name, lines in patched_sections.items():
             if name == "VIAS" and routed_vias:
@@ -245,12 +379,12 @@ if step == "route":
             elif name == "NETS":
                 target.write(f"NETS {len(patched_order)} ;\n")
                 for net in patched_order:
-                    target.write(routed_nets[net] if net in changed else patched_nets[net])
+                    target.write(entries[net])
                 lines = lines[1:]
             target.writelines(lines)
 
-    summary = (f"router violations {violations}, {len(changed)} nets routed in {seconds:.0f} s, "
-               f"{len(changed) - len(open_nets)} of them connected")
+    summary = (f"router violations {violations}, {len(routes)} nets routed whole and {len(stubs)} branches "
+               f"in {seconds:.0f} s, {len(routes) + len(stubs) - len(open_nets)} of them connected")
     with open(report + ".txt", "w") as channel:
         channel.write(summary + "\n")
         for entry in open_nets:
@@ -259,7 +393,7 @@ if step == "route":
     if violations != 0:
         fail(f"the detailed router leaves {violations} violations, see {report}.drc.rpt")
     if open_nets:
-        fail(f"{len(open_nets)} routed nets are not connected: {', '.join(open_nets[:5])}")
+        fail(f"{len(open_nets)} routed nets are not connected or too near a tap: {', '.join(open_nets[:5])}")
 
 elif step == "compare":
     base_outside, base_nets, base_order = read_def_text(os.environ["MECO_BASE_DEF"])
@@ -293,6 +427,12 @@ elif step == "compare":
     for name in changed:
         if name not in new_nets:
             errors.append(f"changed net {name} is missing")
+    for name in extends:
+        before = base_nets.get(name, "")
+        after = new_nets.get(name, "")
+        kept = before.split("+ ROUTED", 1)[1].rstrip().rstrip(";").rstrip() if "+ ROUTED" in before else None
+        if kept is None or "+ ROUTED" not in after or not after.split("+ ROUTED", 1)[1].startswith(kept):
+            errors.append(f"net {name} has lost wires that it had in the base")
 
     # Every changed net in one piece, read back from the DEF
     tcl(f"read_def {def_in}")
@@ -377,7 +517,8 @@ elif step == "compare":
         before = layer_use(base_nets.get(name))
         after = layer_use(new_nets.get(name))
         for layer in set(before) | set(after):
-            touched[layer] += 1
+            if name not in extends or before[layer] != after[layer]:
+                touched[layer] += 1
         rows.append((name, before, after))
     with open(report, "w") as channel:
         channel.write("Changed nets, wire length per metal layer (um) and vias per cut layer, base / fce_meco\n\n")
@@ -386,7 +527,8 @@ elif step == "compare":
             cells = [f"{before[layer] / units:.1f}/{after[layer] / units:.1f}" for layer in metal_layers[:5]]
             cells += [f"{before[layer]}/{after[layer]}" for layer in cut_layers[:4]]
             channel.write(f"{name.replace(chr(92), ''):<34s}" + "".join(f"{cell:>16s}" for cell in cells) + "\n")
-        channel.write("\nLayers with wires of the rerouted nets, before or after, and the number of nets: "
+        channel.write("\nLayers redrawn, with the number of nets (a net routed whole counts on every layer that it "
+                      "used before or after, a net that keeps its wires only where its branch adds): "
                       + ", ".join(f"{layer} {touched[layer]}" for layer in metal_layers + cut_layers if touched[layer])
                       + "\n")
         above = [layer for layer in touched if layer in metal_layers[4:] + cut_layers[4:]]
