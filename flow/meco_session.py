@@ -444,7 +444,7 @@ elif step == "compare":
     if errors:
         for error in errors[:20]:
             print(f"meco_session: {error}")
-        fail(f"{len(errors)} differences from the base outside the changed nets")
+        fail(f"{len(errors)} problems: a difference from the base outside the changed nets, or a changed net in pieces")
     log(f"held: {held} nets, the cells, pins and special nets exactly as in the base; {len(changed)} changed nets "
         "connected")
 
