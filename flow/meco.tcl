@@ -425,12 +425,14 @@ foreach {port binding} $bindings {
       error "signal $port: $pin is not an output"
     }
     set candidates($port) [copies $net]
+    set candidate_names($port) [lmap candidate $candidates($port) { $candidate getName }]
     dict set points $port [centre [$iterm getInst]]
   } elseif { $kind eq "old" } {
     if { [$net getFirstOutput] eq "NULL" } {
       error "old $port: the net of $pin has no driver"
     }
     set old_net($port) $net
+    set old_name($port) [$net getName]
     set old_pins($pin) $port
     dict set points $port [centre [[$net getFirstOutput] getInst]]
   } else {
@@ -450,6 +452,7 @@ set reset_net [[find_pin $reset_pin] getNet]
 if { $reset_net eq "NULL" } {
   error "reset pin $reset_pin is on no net"
 }
+set reset_names [lmap net [copies $reset_net] { $net getName }]
 
 # FLOP
 # The register goes on the free core_clk spare flop nearest the registers
@@ -863,6 +866,73 @@ log "antennas: no violation, $diodes diodes added from the islands"
 check_cells
 check_changed_nets
 log "cells: [dict size $base_cells], none added, removed, moved or resized"
+
+# The used spares must be wired as the mapped patch, read back from the
+# routed design. A hold delay in front of a pin is looked through.
+proc pin_net { inst pin } {
+  global block
+  set net [[[$block findInst $inst] findITerm $pin] getNet]
+  return [expr { $net eq "NULL" ? "" : [$net getName] }]
+}
+
+proc through_delay { net } {
+  global block used
+  if { $net eq "" || [[$block findNet $net] getFirstOutput] eq "NULL" } {
+    return $net
+  }
+  set name [[[[$block findNet $net] getFirstOutput] getInst] getName]
+  if { [dict exists $used $name] && [string match "hold delay*" [dict get $used $name]] } {
+    return [pin_net $name A]
+  }
+  return $net
+}
+
+proc expected_net { bit } {
+  global bit_driver bit_port bindings spare_of gate_output old_name flop
+  if { [info exists bit_driver($bit)] } {
+    return [list [pin_net $spare_of($bit_driver($bit)) [lindex $gate_output($bit_driver($bit)) 0]]]
+  }
+  set port $bit_port($bit)
+  switch [lindex [dict get $bindings $port] 0] {
+    signal {
+      global candidate_names
+      return $candidate_names($port)
+    }
+    old {
+      return [list $old_name($port)]
+    }
+    flop {
+      return [list [pin_net $flop Q]]
+    }
+  }
+}
+
+set wrong {}
+foreach gate $gates {
+  foreach input $gate_inputs($gate) {
+    lassign $input pin bit
+    if { [pin_net $spare_of($gate) $pin] ni [expected_net $bit] } {
+      lappend wrong "$spare_of($gate)/$pin"
+    }
+  }
+}
+foreach pin [array names new_pins] {
+  regexp {^(.+)/([^/]+)$} $pin -> inst_name terminal
+  if { [through_delay [pin_net [db_name $inst_name] $terminal]] ni
+       [expected_net [lindex [dict get $port_bits $new_pins($pin)] 1]] } {
+    lappend wrong $pin
+  }
+}
+if { [through_delay [pin_net $flop D]] ni [expected_net [lindex [dict get $port_bits $flop_port(D)] 1]] } {
+  lappend wrong $flop/D
+}
+if { [pin_net $flop RESET_B] ni $reset_names } {
+  lappend wrong $flop/RESET_B
+}
+if { [llength $wrong] } {
+  error "read back from the routed design, these pins are not wired as the patch: [join $wrong { }]"
+}
+log "connections: the [llength $gates] gates, the flop and the new pins are wired as the mapped patch"
 
 # OUTPUTS
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
