@@ -416,8 +416,8 @@ $(eval $(call stage,meco_synth,$(MECO_BUILD)/1_synth.v,,flow/synth.tcl flow/sett
 
 # THIRD REVISION: METAL-ONLY CHANGE
 # The patch is mapped onto spare cells of the base's islands and wired into
-# the base's final database. No cell moves, and only the changed nets are
-# routed again, below Metal5; the stage writes the GDS too.
+# the base's final database. No cell moves, and only the changed nets get new
+# wires, on Metal2 to Metal4. The stage writes the GDS too.
 .PHONY: meco
 
 meco: $(MECO_BUILD)/final.odb

@@ -1022,6 +1022,7 @@ foreach file [lsort -dictionary [glob $report_dir/meco_route*.txt]] {
   puts $channel "[file tail $file]: [string trim [read [open $file]]]"
 }
 puts $channel "Antennas: check_antennas finds no violating net, $diodes diodes taken from the islands"
+puts $channel "Hold delays: $delays[expr { $delays ? " (MECO_HOLD_PINS $::env(MECO_HOLD_PINS))" : "" }]"
 
 puts $channel "\nSlack of the block, base against fce_meco (ns):"
 puts $channel [format "%-10s %-6s %-6s %10s %10s" clock corner check base fce_meco]
