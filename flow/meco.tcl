@@ -763,7 +763,7 @@ proc route_round { round } {
 # Held wires over a spare's pins, or over the pin of the tie that it left,
 # can leave the router no way in. The spares within 2 um of a marker of a
 # failed route, and those that left a tie named in one, are left out, and
-# the stage runs again without them, up to three times.
+# the stage runs again without them, up to six times.
 proc blocked_spares { drc } {
   global block used flow_dir threads left_tie
   if { ![file exists $drc] } {
@@ -794,7 +794,7 @@ proc blocked_spares { drc } {
     }
   }
   set runs [expr { [info exists ::env(MECO_RUNS)] ? $::env(MECO_RUNS) : 0 }]
-  if { ![llength $blocked] || $runs >= 3 } {
+  if { ![llength $blocked] || $runs >= 6 } {
     return
   }
   set avoided [expr { [info exists ::env(MECO_AVOID)] ? $::env(MECO_AVOID) : "" }]
