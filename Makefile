@@ -200,7 +200,8 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed, see above"; fi; \
 	exit $$status
 
-signoff-revision: gds views
+# Sign-off's equivalence needs the third revision's own netlist.
+signoff-revision: gds views $(if $(filter fce_meco,$(REVISION)),build/fce_meco/1_synth.v)
 	@status=0; \
 	signoff run signoff/$(REVISION).toml $(RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory -k final-checks || status=1; \
