@@ -305,6 +305,8 @@ $(BUILD)/reports/clock_tree.png: $(BUILD)/final.odb scripts/clock_picture.py
 SPARE_MAP_LISTS = $(if $(filter fce_meco,$(REVISION)),-rd used=$(BUILD)/reports/meco_spares.txt -rd nets=$(BUILD)/reports/meco_nets.txt)
 
 $(BUILD)/reports/spare_map.png: $(BUILD)/final.odb scripts/spare_map.py
+	$(if $(filter fce_meco,$(REVISION)),awk 'table && NF == 10 { print $$1 } /^net /{ table = 1 }' \
+	  $(BUILD)/reports/meco_rerouted.txt > $(BUILD)/reports/meco_nets.txt)
 	klayout -zz -r scripts/spare_map.py -rd def_file=$(BUILD)/final.def $(SPARE_MAP_LISTS) -rd out=$@
 
 $(BUILD)/reports/unit_map.txt: $(BUILD)/final.odb scripts/unit_assign.py
