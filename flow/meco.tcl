@@ -370,7 +370,7 @@ foreach inst [$block getInsts] {
       if { $net ne "NULL" && [llength [$net getITerms]] > 1 } {
         set free 0
       }
-    } elseif { $net eq "NULL" || ![regexp "^${spare_prefix}${island}_(high|low)_\\d+\$" [$net getName]] } {
+    } elseif { $net eq "NULL" || ![regexp "^${spare_prefix}${island}_tie_(high|low)_\\d+\$" [$net getName]] } {
       set free 0
     }
   }
@@ -547,7 +547,7 @@ proc move { iterm net } {
   if { $old ne "NULL" } {
     dict set changed [$old getName] 1
     dict set pending [$old getName] lost 1
-    if { [regexp "^${spare_prefix}\\d+_(high|low)_\\d+\$" [$old getName]] } {
+    if { [regexp "^${spare_prefix}\\d+_tie_(high|low)_\\d+\$" [$old getName]] } {
       dict lappend left_tie [$old getName] [[$iterm getInst] getName]
     }
     $iterm disconnect
@@ -615,7 +615,7 @@ proc patch_net { bit inst } {
 # Ties of the islands are dont_touch in the base, and odb refuses to take a
 # pin off a dont_touch net.
 set tie_nets [lmap net [$block getNets] {
-  if { ![regexp "^${spare_prefix}\\d+_(high|low)_\\d+\$" [$net getName]] } continue
+  if { ![regexp "^${spare_prefix}\\d+_tie_(high|low)_\\d+\$" [$net getName]] } continue
   set net
 }]
 foreach net $tie_nets {
