@@ -5,6 +5,9 @@ The base was built again from the spare stage on R017's global placement (the st
 
    make NUM_THREADS=8 gds
    make NUM_THREADS=8 REVISION=fce SIGNOFF_JOBS=6 signoff-revision RECORD=--record
+   make NUM_THREADS=8 eco
+   python3 scripts/eco_frozen_except.py build/fce_eco/reports/eco_cells.txt signoff/fce_eco.toml
+   make NUM_THREADS=8 REVISION=fce_eco SIGNOFF_JOBS=6 signoff-revision RECORD=--record
 
 Stage times of the second pass: global route 107 s, detailed route 890 s (with the second revision's ECO of an earlier trial beside it), strict antenna stage 1,339 s, final 51 s.
 This is a working checkout, not the release run.
@@ -95,6 +98,28 @@ Power split of sign-off's ``power/instances.tsv`` against release 1.1's base (R0
 
 The islands cost 1.17 mW against the locked goal of 34.0 mW: 0.74 mW in the 126 free-running spare flops (every other spare cell draws nothing) and 0.45 mW in the 32 extra leaves and the units and groups above them.
 The plan's estimate was 0.5 to 1 mW.
+
+Second revision
+---------------
+
+The ECO stage built ``fce_eco`` on this base in 2,384 s, with its new rules: no new register directly ahead of an SRAM-pin register or beside a spare flop, and every spare cell checked unchanged after each legalization.
+``make eco-src`` gave the same copy as release 1.1's (``diff -r`` against R016's ``build/eco/src``: no difference).
+
+.. code-block:: text
+
+   cells added                         250  (18 antenna diodes, 207 patch logic, 8 registers, 17 repair buffers and gates)
+   cells removed                        24
+   base cells moved                     12
+   base cells resized                   37
+   nets rerouted                       529
+   diodes from the strict deck           3  (2 strict checks)
+
+``signoff run signoff/fce_eco.toml --record``: SIGNOFF PASS, 30 passed, with the regenerated ``[frozen]`` except list (8 flops and 36 removed or moved cells):
+
+.. code-block:: text
+
+   figures: cell_area_um2=9.0308e+05 power_mw=33.123 setup_slack_ns=0.52368 hold_slack_ns=0.045915
+            multicycles=3 eco_cells_changed=49
 
 Worst paths
 -----------

@@ -14,18 +14,18 @@ fce,synth_cells,91246
 fce,timed_endpoints,27433
 fce,wire_length_um,3.38962e+06
 fce_eco,bench_latency_cycles,1505
-fce_eco,cell_area_um2,883573
+fce_eco,cell_area_um2,903076
 fce_eco,core_area_um2,2.72417e+06
 fce_eco,die_area_um2,2.81676e+06
-fce_eco,eco_cells_changed,38
+fce_eco,eco_cells_changed,49
 fce_eco,excepted_endpoints,4746
 fce_eco,exceptions,22
-fce_eco,hold_slack_ns,0.05981
+fce_eco,hold_slack_ns,0.045915
 fce_eco,max_delays_ns,47.299
 fce_eco,multicycles,3
 fce_eco,period_ns,7.299
-fce_eco,power_mw,31.9514
-fce_eco,setup_slack_ns,0.305942
+fce_eco,power_mw,33.1225
+fce_eco,setup_slack_ns,0.523683
 fce_eco,synth_cells,91430
-fce_eco,timed_endpoints,27229
-fce_eco,wire_length_um,3.41499e+06
+fce_eco,timed_endpoints,27481
+fce_eco,wire_length_um,3.44075e+06
