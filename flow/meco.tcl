@@ -935,9 +935,22 @@ if { [llength $wrong] } {
 log "connections: the [llength $gates] gates, the flop and the new pins are wired as the mapped patch"
 
 # OUTPUTS
+# The database is written from the final DEF in a session of its own. In
+# this session the masters keep the base's pin access points, which point
+# into the block that was destroyed, and the detailed router's checker in
+# sign-off stopped on them (signal 11 in dbMPin::getPinAccess, run R019).
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-write_db $build_dir/final.odb
 write_def $build_dir/final.def
+set script $build_dir/meco_database.tcl
+set channel [open $script w]
+foreach lef [concat $tech_lef $cell_lef $sram_lefs] {
+  puts $channel "read_lef $lef"
+}
+puts $channel "read_def $build_dir/final.def"
+puts $channel "write_db $build_dir/final.odb"
+close $channel
+exec openroad -exit -no_init -threads $threads $script >@ stdout 2>@ stderr
+file delete $script
 file copy -force $base_dir/reports/scan_chains.txt $report_dir/scan_chains.txt
 
 # HELD WIRES

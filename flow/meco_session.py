@@ -283,6 +283,31 @@ if step == "route":
             f"to {' '.join(pins)}")
 
     # HELD NETS
+    # The path iterator leaves out the router's RECT patches, which the
+    # router must see too: without them it routed a new wire 0.17 um from a
+    # patch of a held clock leaf, under Metal2's spacing (run R019). They are
+    # read from the DEF's wiring, each relative to the point before it.
+    patch_shapes = collections.defaultdict(list)
+    point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+    _, def_nets, _ = read_def_text(def_in)
+    for name, text in def_nets.items():
+        if name in routes:
+            continue
+        for segment in re.split(r"\b(?:ROUTED|NEW)\s+", text)[1:]:
+            found = re.match(r"(\w+)\s+(.*?)\bRECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)",
+                             segment, re.S)
+            if not found:
+                continue
+            points = point.findall(found.group(2))
+            if len(points) != 1 or "*" in points[0]:
+                fail(f"net {name}: unparsed RECT patch: {segment.strip()[:80]}")
+            x, y = int(points[0][0]), int(points[0][1])
+            x1, y1, x2, y2 = (int(value) for value in found.group(3, 4, 5, 6))
+            layer = block.getTech().findLayer(found.group(1))
+            if layer is None:
+                fail(f"net {name}: RECT patch on an unknown layer {found.group(1)}")
+            patch_shapes[name].append((layer, (x + x1, y + y1, x + x2, y + y2)))
+
     held = 0
     for name, net in nets.items():
         wire = net.getWire()
@@ -297,6 +322,7 @@ if step == "route":
             index, pieces_kept, layer, removed = carved[name]
             rectangles = [entry for other, entry in enumerate(rectangles) if other != index]
             rectangles += [(layer, box) for box in pieces_kept]
+        rectangles += patch_shapes.get(name, [])
         net.setSpecial()
         swire = odb.dbSWire_create(net, "ROUTED")
         for layer, box in rectangles:
@@ -305,7 +331,8 @@ if step == "route":
             odb.dbSBox_create(swire, via, x, y, "NONE")
         odb.dbWire_destroy(wire)
         held += 1
-    log(f"{held} nets held as special wiring, {len(routes)} to route whole and {len(stubs)} branches")
+    log(f"{held} nets held as special wiring with {sum(len(boxes) for boxes in patch_shapes.values())} patches, "
+        f"{len(routes)} to route whole and {len(stubs)} branches")
 
     # ROUTE
     # The flow's layer adjustments, with Metal4 as the top layer, so that the
