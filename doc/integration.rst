@@ -56,7 +56,7 @@ Clock latency
 -------------
 
 The chip's clock tree must deliver each clock to the block's port, and the block's own tree adds its insertion delay behind it.
-The mean arrival at the block's registers, which the port budgets count from and to which the chip's clock tree must be balanced, is (sign-off, run R015, the register clock pins of the functional mode):
+The mean arrival at the block's registers, which the port budgets count from and to which the chip's clock tree must be balanced, is (sign-off, run R018, the register clock pins of the functional mode):
 
 .. list-table::
    :header-rows: 1
@@ -65,22 +65,26 @@ The mean arrival at the block's registers, which the port budgets count from and
      - slow
      - typical
      - fast
+     - release 1.1 (R015): slow, typical, fast
      - release 1.0 (R007): slow, typical, fast
    * - ``core_clk``
-     - 1.758 ns
-     - 1.152 ns
-     - 0.804 ns
+     - 1.757 ns
+     - 1.153 ns
+     - 0.807 ns
+     - 1.758, 1.152, 0.804 ns
      - 3.218, 2.052, 1.420 ns
    * - ``cfg_clk``
-     - 0.490 ns
-     - 0.311 ns
-     - 0.212 ns
+     - 0.467 ns
+     - 0.298 ns
+     - 0.205 ns
+     - 0.490, 0.311, 0.212 ns
      - 0.618, 0.393, 0.266 ns
 
+Release 1.2 moves these by at most 23 ps, since its spare flops join the tree on ungated leaves of release 1.1's structure; the ``cfg_clk`` figures fall because its two islands add four flops near the port.
 From release 1.1 on the block's clock tree is built by construction (``plan.rst``, Clock tree), and its insertion delay fell by about 1.5 ns at slow; a chip tree balanced to release 1.0's figures would clock the block's registers about that much early against the rest of the chip.
-The registers of ``core_clk`` lie 1.575 to 1.871 ns from the port at slow (0.728 to 0.859 ns at fast), and the SRAM clock pins within that range, 1.657 to 1.788 ns at slow (``make clock-report``, R015).
+The registers of ``core_clk`` lie 1.590 to 1.876 ns from the port at slow (0.737 to 0.859 ns at fast), and the SRAM clock pins within that range, 1.658 to 1.787 ns at slow (``make clock-report``, R018).
 Each mode's SDC view (``fce_func.sdc``, ``fce_shift.sdc``) ends with the mean arrival of both clocks at slow as a comment, and its port delays count from the register nearest that mean through ``-reference_pin``; the Liberty views carry the insertion delay in their arcs.
-The second revision keeps the clock tree of the base, so the figures hold for both (R015: the ECO adds its eight flops on existing leaves and no tree cell).
+The later revisions keep the clock tree of the base, so the figures hold for all three (R018: the ECO adds its eight flops on existing leaves and no tree cell; the metal-only revision changes no cell).
 
 Timing budgets at the boundary
 ------------------------------
