@@ -80,7 +80,7 @@ The mean arrival at the block's registers, which the port budgets count from and
      - 0.490, 0.311, 0.212 ns
      - 0.618, 0.393, 0.266 ns
 
-Release 1.2 moves these by at most 23 ps, since its spare flops join the tree on ungated leaves of release 1.1's structure; the ``cfg_clk`` figures fall because its two islands add four flops near the port.
+Release 1.2 moves these by at most 23 ps. Its spare flops join the tree on ungated leaves of release 1.1's structure, and the ``cfg_clk`` tree, rebuilt with the four flops of its two islands, has 16 leaves against 14.
 From release 1.1 on the block's clock tree is built by construction (``plan.rst``, Clock tree), and its insertion delay fell by about 1.5 ns at slow; a chip tree balanced to release 1.0's figures would clock the block's registers about that much early against the rest of the chip.
 The registers of ``core_clk`` lie 1.590 to 1.876 ns from the port at slow (0.737 to 0.859 ns at fast), and the SRAM clock pins within that range, 1.658 to 1.787 ns at slow (``make clock-report``, R018).
 Each mode's SDC view (``fce_func.sdc``, ``fce_shift.sdc``) ends with the mean arrival of both clocks at slow as a comment, and its port delays count from the register nearest that mean through ``-reference_pin``; the Liberty views carry the insertion delay in their arcs.
