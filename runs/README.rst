@@ -179,5 +179,35 @@ Area is standard-cell area without fill, and overflow is the total of a scratch 
      - router 0, KLayout DRC pass and strict antenna deck 0 markers in both
      - 880,886 and 883,573 without macros
      - ``r016_release.rst``
+   * - R017
+     - d733497, the base with spare islands from synthesis
+     - sign-off stopped after 18 checks: the islands' 252 tie nets without parasitics, one SRAM output at 69.3 fF against 64
+     - +0.459 (flow)
+     - 0.000
+     - +0.026 (flow)
+     - 0
+     - router 0
+     - not recorded
+     - ``r017_spares_base.rst``
+   * - R018
+     - 493c12f for the stages, ``fce`` and ``fce_eco`` with ``--record``
+     - ``fce`` and ``fce_eco`` SIGNOFF PASS, every own check of both passes
+     - +0.532 (``fce``), +0.524 (``fce_eco``)
+     - 0.000
+     - +0.045, +0.046
+     - 0
+     - router 0, KLayout DRC pass and strict antenna deck 0 markers in both
+     - 900,309 and 903,080 without macros
+     - ``r018_spares_base.rst``
+   * - R019
+     - 9a01368 for the stage, ``fce_meco`` with ``--record``
+     - @R019_STAGE@
+     - @R019_WNS@
+     - 0.000
+     - @R019_HOLD@
+     - 0
+     - @R019_DRC@
+     - @R019_AREA@
+     - ``r019_meco_trial.rst``
 
 The stream of the workload run is recorded in ``streams/``, with the second revision's workload at ``LEAVE_K`` = 10 beside it.
