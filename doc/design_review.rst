@@ -131,17 +131,17 @@ A cover marked *planned* is not built yet.
      - make applied every patch in ``eco/`` to one copy, which fed the second revision's bench, synthesis and sign-off. The ``late`` change edits the ``STATUS`` term of the read mux in ``fce_regs.sv``, which is context of the ``LEAVE_K`` hunk, so one patch fails to apply; written apart, ``fce_eco`` would carry ``late`` and ``fce_meco`` ``LEAVE_K`` (about 245 cells that no island holds), and the second revision's synthesis, which depended on ``eco/rtl.patch`` alone, would not rebuild.
      - serious
      - Each revision keeps its patches in a folder of its own (``eco/fce_eco/``, ``eco/fce_meco/``), ``make eco-src`` and ``make meco-src`` apply them to copies of their own (``build/eco/src``, ``build/meco/src``), and each revision's synthesis depends on its own patches only. ``fce_meco`` is patched from the base.
-     - both copies from a clean clone in the release run; the ``fce_eco`` copy is equal to release 1.1's (``diff -r`` against R016's), its ``LEAVE_K`` = 0 stream matches ``fce``'s, and the ``fce_meco`` bench runs the ``late`` run (``make eco-ci``, ``make meco-ci``)
+     - both copies built from a clean clone by CI (``make eco-ci``, ``make meco-ci``): the ``fce_eco`` copy is equal to release 1.1's (``diff -r`` against R016's, run R018), its ``LEAVE_K`` = 0 stream matches ``fce``'s, and the ``fce_meco`` bench runs the ``late`` run; the release run from a clean clone is still to be made
    * - M2
      - The flow destroys and reroutes the 16 wide trunk, H-tree and tap nets on Metal4 and Metal5 whenever the detailed router runs on a routed database. A metal-only stage written that way redraws Metal5 and Via4, and ``[frozen]`` with ``base_layers``, ``pins`` and ``outline`` compares cells, fill, pins and the outline, not wires, so it would pass as a Metal1 to Metal4 change.
      - serious
      - The metal-only stage routes only the changed nets, in a scratch session from the base's DEF with every other net held as special wiring and Metal4 as the top layer, and splices the result. ``[frozen]`` also keeps ``ports``, ``pin_order`` and ``clock_tree``, and its ``layers`` hold Metal5, TopVia1 and TopMetal1.
-     - sign-off's ``frozen`` check at ``fce_meco``; ``make clock-report`` at ``fce_meco`` against the base's; the stage's report of the layers each rerouted net uses before and after
+     - sign-off's ``frozen`` check at ``fce_meco`` (R019); ``make clock-report`` at ``fce_meco`` against the base's (R019); the stage's report of the layers each rerouted net uses before and after (R019: Metal2 to Metal4 and Via1 to Via3, none above)
    * - M3
      - Spare flops with their resets tied look like registers without a live reset, so the stitcher may put one directly ahead of a register that drives an SRAM pin (DR6). A metal change that connects its reset then fails ``scripts/check_sram_pins.tcl``. The second revision's splice of its eight flops, whose resets are live, skipped only synchronizer pairs and had the same gap.
      - serious
      - The stitcher counts every spare flop as a flop with a live reset, and the ECO stage never splices a flop directly ahead of a guarded register or next to a spare flop.
-     - ``make sram-pins-final`` at all three levels, and ``make sram-pins-spare-reset`` on a copy of the base's netlist with every spare flop's reset on the core reset (its self-test fails a copy with a live-reset spare ahead of an SRAM-pin register)
+     - ``make sram-pins-final`` at all three levels (R018, R019), and ``make sram-pins-spare-reset`` on a copy of the base's netlist with every spare flop's reset on the core reset (R018; its self-test fails a copy with a live-reset spare ahead of an SRAM-pin register)
 
 The reading also found these lesser points, which changed the plan: a read-to-clear ``late`` would be lost when a cfg reset cut a read that the core had executed, so the flag is cleared by writing 1; with ``est_ready`` high every frame takes 1,505 cycles, so ``late`` reports backpressure only and its cases hold ``est_ready`` low; islands are about 280 um2 and the change needs about 17 cells near ``u_regs``; the free-running spare flops cost about 0.5 to 1 mW against the power goal; and two islands near ``u_port_cfg`` hold ``cfg_clk`` flops.
 
