@@ -327,7 +327,7 @@ clock-report: $(BUILD)/final.odb
 
 spare-sinks: $(BUILD)/final.odb
 	@status=0; for corner in slow fast; do \
-	  SPARE_FLOPS=$(if $(filter fce,$(REVISION)),4,0) SPARE_WIRE_FF=$(SPARE_WIRE_FF) CORNER=$$corner \
+	  SPARE_FLOPS=$(if $(filter fce_eco,$(REVISION)),0,4) SPARE_WIRE_FF=$(SPARE_WIRE_FF) CORNER=$$corner \
 	    $(OPENROAD) scripts/check_spare_sinks.tcl || status=1; \
 	done; exit $$status
 

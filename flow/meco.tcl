@@ -947,6 +947,18 @@ foreach lef [concat $tech_lef $cell_lef $sram_lefs] {
   puts $channel "read_lef $lef"
 }
 puts $channel "read_def $build_dir/final.def"
+puts $channel "set block \[ord::get_db_block\]"
+
+# DEF carries no dont_touch, so the unused spares, their ties and the tie
+# nets get it again as in the base.
+foreach name [dict get $base_dont_touch insts] {
+  if { ![dict exists $used $name] } {
+    puts $channel "\[\$block findInst [list $name]\] setDoNotTouch 1"
+  }
+}
+foreach name [dict get $base_dont_touch nets] {
+  puts $channel "\[\$block findNet [list $name]\] setDoNotTouch 1"
+}
 puts $channel "write_db $build_dir/final.odb"
 close $channel
 exec openroad -exit -no_init -threads $threads $script >@ stdout 2>@ stderr

@@ -201,13 +201,13 @@ Area is standard-cell area without fill, and overflow is the total of a scratch 
      - ``r018_spares_base.rst``
    * - R019
      - 9a01368 for the stage, ``fce_meco`` with ``--record``
-     - @R019_STAGE@
-     - @R019_WNS@
+     - ``fce_meco`` SIGNOFF PASS; own checks pass but the spare report and spare sinks, mended after the run (record)
+     - +0.466
      - 0.000
-     - @R019_HOLD@
+     - +0.045
      - 0
-     - @R019_DRC@
-     - @R019_AREA@
+     - router 0, KLayout DRC pass, strict antenna deck 0 markers
+     - 900,309 without macros (the base's cells)
      - ``r019_meco_trial.rst``
 
 The stream of the workload run is recorded in ``streams/``, with the second revision's workload at ``LEAVE_K`` = 10 beside it.
