@@ -29,3 +29,17 @@ fce_eco,setup_slack_ns,0.523683
 fce_eco,synth_cells,91430
 fce_eco,timed_endpoints,27481
 fce_eco,wire_length_um,3.44075e+06
+fce_meco,bench_latency_cycles,1505
+fce_meco,cell_area_um2,900309
+fce_meco,core_area_um2,2.72417e+06
+fce_meco,die_area_um2,2.81676e+06
+fce_meco,excepted_endpoints,2920
+fce_meco,exceptions,20
+fce_meco,hold_slack_ns,0.045316
+fce_meco,max_delays_ns,47.299
+fce_meco,period_ns,7.299
+fce_meco,power_mw,33.0889
+fce_meco,setup_slack_ns,0.466404
+fce_meco,synth_cells,91222
+fce_meco,timed_endpoints,27437
+fce_meco,wire_length_um,3.39731e+06
