@@ -718,7 +718,7 @@ check_changed_nets
 # HELD ROUTING
 # The router runs in a scratch session that starts from the DEF, since one
 # started from the database crashes. There every net but the ones to route
-# becomes special wiring, so no held wire can move, and the helper splices
+# becomes special wiring, so no held wire can move, and flow/meco_session.py splices
 # the routed nets into the patched DEF, which is read back as the design.
 # A net with wires on Metal5 or above keeps them all, since those layers
 # are held, and gains its new pins by a branch. Every other changed net is
