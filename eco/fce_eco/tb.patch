@@ -1,5 +1,5 @@
 diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
-index 28afc7f..15ba8fd 100644
+index 41e4818..6cb76e9 100644
 --- a/tb/fce_tb.sv
 +++ b/tb/fce_tb.sv
 @@ -17,6 +17,8 @@ module fce_tb;
@@ -98,7 +98,7 @@ index 28afc7f..15ba8fd 100644
        for (int w = 0; w < words_per_estimate; w++)
          if (reference_words[w] != case_expected[53 * k + w][31:0]) begin
            bad++;
-@@ -1016,7 +1033,7 @@ module fce_tb;
+@@ -1019,7 +1036,7 @@ module fce_tb;
        end
        if (write && addr == R_SOLVER) begin
          pending_solver_valid = 1'b1;
@@ -107,7 +107,7 @@ index 28afc7f..15ba8fd 100644
        end
        #(DRIVE_SKEW);
        reg_write = write;
-@@ -1269,10 +1286,10 @@ module fce_tb;
+@@ -1297,10 +1314,10 @@ module fce_tb;
          if (write) begin
            if (maybe) begin
              model_solver_open = 1'b1;
@@ -120,7 +120,7 @@ index 28afc7f..15ba8fd 100644
              model_solver_open = 1'b0;
            end
          end
-@@ -1763,11 +1780,11 @@ module fce_tb;
+@@ -1791,11 +1808,11 @@ module fce_tb;
    endtask
  
    // RUNS
@@ -134,7 +134,7 @@ index 28afc7f..15ba8fd 100644
      stream_print = 1'b1;
      case_track_next = 0;
      @(negedge core_clk);
-@@ -1779,7 +1796,7 @@ module fce_tb;
+@@ -1807,7 +1824,7 @@ module fce_tb;
      end
      wait_done(4 * CONTROL_CYCLES);
      stream_print = 1'b0;
@@ -143,7 +143,7 @@ index 28afc7f..15ba8fd 100644
      check_quiet_registers();
  
      // right-hand side of the last frame
-@@ -2486,6 +2503,233 @@ module fce_tb;
+@@ -2570,6 +2587,233 @@ module fce_tb;
      check_quiet_registers();
    endtask
  
@@ -377,7 +377,7 @@ index 28afc7f..15ba8fd 100644
    // WATCHDOG
    initial begin : stopper
      wait (stop_request);
-@@ -2500,7 +2744,8 @@ module fce_tb;
+@@ -2584,7 +2828,8 @@ module fce_tb;
    end
  
    // MAIN
@@ -387,7 +387,7 @@ index 28afc7f..15ba8fd 100644
  
    initial begin : main
      if (!$value$plusargs("test=%s", test_name))
-@@ -2529,6 +2774,13 @@ module fce_tb;
+@@ -2613,6 +2858,13 @@ module fce_tb;
        "cfg_reset":    watchdog_ns = 2.0e6;
        "both_resets":  watchdog_ns = 1.5e6;
        "settings":     watchdog_ns = 1.5e6;
@@ -401,7 +401,7 @@ index 28afc7f..15ba8fd 100644
        default: ;
      endcase
  
-@@ -2566,7 +2818,7 @@ module fce_tb;
+@@ -2650,7 +2902,7 @@ module fce_tb;
      reg_peek(R_BANK_ADDR);
  
      case (test_name)
@@ -410,7 +410,7 @@ index 28afc7f..15ba8fd 100644
        "extremes":     run_extremes();
        "reload":       run_reload();
        "backpressure": run_backpressure();
-@@ -2575,6 +2827,13 @@ module fce_tb;
+@@ -2659,6 +2911,13 @@ module fce_tb;
        "cfg_reset":    run_cfg_reset();
        "both_resets":  run_both_resets();
        "settings":     run_settings();

@@ -88,7 +88,7 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
        else if (est_high_pct >= 100)
          est_ready = 1'b1;
        else
-@@ -1006,6 +1031,9 @@
+@@ -1009,6 +1034,9 @@
        request_count0[1] = model_framing;
        request_count0[2] = model_discarded;
        request_latency0 = model_latency;
@@ -98,7 +98,7 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
        request_frame0 = frame_serial;
        request_bank_addr = model_bank_addr;
        request_wdata_lo = model_wdata_lo;
-@@ -1147,7 +1175,7 @@
+@@ -1175,7 +1203,7 @@
    function automatic int predicted_outcome(input bit write, input logic [7:0] addr);
      if (addr > R_RDATA_HI)
        return 1;
@@ -107,7 +107,7 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
        return 1;
      if (!bank_access(addr))
        return 0;
-@@ -1172,11 +1200,23 @@
+@@ -1200,11 +1228,23 @@
                       span > 0 ? $sformatf(" to %0d", last & 255) : ""));
    endfunction
  
@@ -133,7 +133,7 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
      if (!request_phase_mask[phase])
        fail($sformatf("STATUS.phase is %0d, expected one of mask %08b", phase, request_phase_mask));
      if (value[3] != (phase != 0))
-@@ -1283,7 +1323,19 @@
+@@ -1311,7 +1351,19 @@
            model_solver_open = 1'b0;
          end
        R_STATUS:
@@ -154,7 +154,7 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
            check_status(rdata);
        R_LATENCY:
          if (!maybe) begin
-@@ -2486,6 +2538,290 @@
+@@ -2570,6 +2622,290 @@
      check_quiet_registers();
    endtask
  
@@ -445,7 +445,7 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
    // WATCHDOG
    initial begin : stopper
      wait (stop_request);
-@@ -2529,6 +2865,7 @@
+@@ -2613,6 +2949,7 @@
        "cfg_reset":    watchdog_ns = 2.0e6;
        "both_resets":  watchdog_ns = 1.5e6;
        "settings":     watchdog_ns = 1.5e6;
@@ -453,7 +453,7 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
        default: ;
      endcase
  
-@@ -2575,6 +2912,7 @@
+@@ -2659,6 +2996,7 @@
        "cfg_reset":    run_cfg_reset();
        "both_resets":  run_both_resets();
        "settings":     run_settings();
