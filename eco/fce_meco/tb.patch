@@ -46,7 +46,7 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
          expect_estimate();
        end
        else begin
-@@ -599,6 +609,14 @@
+@@ -599,6 +609,16 @@
      latency = int'(core_cycle - frame_end_cycle);
      model_frames++;
      model_latency = latency > LATENCY_HOLD ? LATENCY_HOLD : latency;
@@ -55,23 +55,26 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
 +      model_late = 1'b1;
 +      model_late_open = 1'b0;
 +      late_sets++;
-+      if (request_open)
++      if (request_open) begin
 +        request_late_set = 1'b1;
++        request_late_load = last_move_tick + 1;
++      end
 +    end
      if (due_ready_held) begin
        if (latency > LATENCY_BOUND)
          fail($sformatf("estimate %0d: est_last moved %0d cycles after the 64th word with est_ready high (bound %0d)",
-@@ -684,6 +702,9 @@
+@@ -684,6 +704,10 @@
    logic [7:0] request_phase_mask = 8'h0;
    bit         request_busy_or = 1'b0;
    bit         request_busy_and = 1'b0;
 +  bit         request_late0 = 1'b0;
 +  bit         request_late_open0 = 1'b0;
 +  bit         request_late_set = 1'b0;    // a late frame loaded LATENCY while the request was open
++  longint     request_late_load = 0;      // at this edge
  
    function automatic void core_sample();
      bit ready_expected;
-@@ -912,12 +933,16 @@
+@@ -912,12 +936,16 @@
    // ESTIMATE RECEIVER
    int est_high_pct = 100;
    bit est_force_low = 1'b0;
@@ -88,7 +91,7 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
        else if (est_high_pct >= 100)
          est_ready = 1'b1;
        else
-@@ -1009,6 +1034,9 @@
+@@ -1009,6 +1037,9 @@
        request_count0[1] = model_framing;
        request_count0[2] = model_discarded;
        request_latency0 = model_latency;
@@ -98,7 +101,7 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
        request_frame0 = frame_serial;
        request_bank_addr = model_bank_addr;
        request_wdata_lo = model_wdata_lo;
-@@ -1175,7 +1203,7 @@
+@@ -1175,7 +1206,7 @@
    function automatic int predicted_outcome(input bit write, input logic [7:0] addr);
      if (addr > R_RDATA_HI)
        return 1;
@@ -107,7 +110,7 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
        return 1;
      if (!bank_access(addr))
        return 0;
-@@ -1200,11 +1228,23 @@
+@@ -1200,11 +1231,23 @@
                       span > 0 ? $sformatf(" to %0d", last & 255) : ""));
    endfunction
  
@@ -133,7 +136,15 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
      if (!request_phase_mask[phase])
        fail($sformatf("STATUS.phase is %0d, expected one of mask %08b", phase, request_phase_mask));
      if (value[3] != (phase != 0))
-@@ -1311,7 +1351,19 @@
+@@ -1273,6 +1316,7 @@
+     int          bank;
+     int          index;
+     logic [63:0] word;
++    int          order;
+     bank = int'(model_bank_addr[10:8]);
+     index = int'(model_bank_addr[7:0]);
+     if (bank_access(addr) && addr != R_BANK_ADDR && model_bank_addr_open)
+@@ -1311,7 +1355,21 @@
            model_solver_open = 1'b0;
          end
        R_STATUS:
@@ -142,8 +153,10 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
 +          if (wdata[4] && maybe)
 +            model_late_open = model_late || model_late_open;
 +          else if (wdata[4] && request_late_set) begin
-+            model_late = 1'b1;
-+            model_late_open = 1'b1;
++            order = late_load_order();
++            model_late = (order >= 0);
++            model_late_open = (order == 0);
++            meet_judged[order + 1]++;
 +          end
 +          else if (wdata[4]) begin
 +            model_late = 1'b0;
@@ -154,7 +167,7 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
            check_status(rdata);
        R_LATENCY:
          if (!maybe) begin
-@@ -2570,6 +2622,290 @@
+@@ -2570,6 +2628,333 @@
      check_quiet_registers();
    endtask
  
@@ -166,6 +179,8 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
 +  bit     req_seen = 1'b0;
 +  longint req_act_tick = 0;
 +  bit     req_near = 1'b0;
++  bit     req_near_before = 1'b0;   // a core_clk edge just before that cfg_clk edge, or at it
++  bit     req_near_after = 1'b0;
 +  bit     meet_armed = 1'b0;
 +  int     meet_offset = 0;
 +
@@ -173,7 +188,9 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
 +    if (cfg_rst_n === 1'b1 && reg_req === 1'b1 && !req_seen) begin
 +      req_seen = 1'b1;
 +      req_edges = 0;
-+      req_near = ($realtime - last_core_rise < EDGE_MARGIN) || (last_core_rise + core_period - $realtime < EDGE_MARGIN);
++      req_near_before = ($realtime - last_core_rise < EDGE_MARGIN);
++      req_near_after = (last_core_rise + core_period - $realtime < EDGE_MARGIN);
++      req_near = req_near_before || req_near_after;
 +    end
 +    else if (reg_req !== 1'b1)
 +      req_seen = 1'b0;
@@ -190,6 +207,26 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
 +        last_release_tick = core_ticks + 1;
 +    end
 +  end
++
++  // Order of the late load against the edge at which the open request acts: 1 at or after every edge
++  // that may count as that edge, -1 before every one, 0 between.
++  int meet_judged [0:2];            // writes that met a late load, by that order
++
++  function automatic int late_load_order();
++    longint first;
++    longint last;
++    if (req_edges < 4) begin
++      fail("bench: the request was judged before its core_clk edge");
++      return 0;
++    end
++    first = req_act_tick - longint'(req_near_before);
++    last = req_act_tick + longint'(req_near_after);
++    if (request_late_load >= last)
++      return 1;
++    if (request_late_load < first)
++      return -1;
++    return 0;
++  endfunction
 +
 +  localparam int LATE_STEPS = 64;
 +  logic [63:0] late_steps [0:LATE_STEPS];
@@ -414,6 +451,15 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
 +    traffic_running = 1'b0;
 +  endtask
 +
++  // A STATUS write aimed at the edge that loads LATENCY for a frame that ends near the limit
++  task automatic late_aimed_write();
++    int lead;
++    wait (frame_state == F_BUSY && last_release_tick != 64'h7FFF_FFFF_FFFF && last_release_tick > core_ticks + 20);
++    lead = random_below(3, 16);
++    wait (core_ticks + lead >= last_release_tick);
++    reg_wr(R_STATUS, (random32(3) & 32'hFFFF_FFEF) | 32'h10);
++  endtask
++
 +  // STATUS writes and reads at random points of frames that end on either side of the limit
 +  task automatic late_traffic();
 +    traffic_on = 1'b1;
@@ -422,11 +468,19 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
 +    join_none
 +    for (int k = 0; k < 12; k++) begin
 +      case (k % 3)
-+        0: late_frame_at(LATE_LIMIT - 3 + random_below(3, 7));
++        0: fork
++          late_frame_at(LATE_LIMIT - 3 + random_below(3, 7));
++          late_aimed_write();
++        join
 +        1: late_stall(1400 + random_below(3, 600));
 +        default: late_frame_at(0);
 +      endcase
 +    end
++    for (int k = 0; k < 8; k++)
++      fork
++        late_frame_at(LATE_LIMIT + 1 + random_below(3, 20));
++        late_aimed_write();
++      join
 +    traffic_on = 1'b0;
 +    wait (!traffic_running);
 +  endtask
@@ -440,12 +494,14 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
 +    check_quiet_registers();
 +    $display("CHECK late: %0d frames set late, %0d timed requests judged (%0d writes left late set), %0d skipped next to an edge",
 +             late_sets, timed_judged, meet_set, timed_skipped);
++    $display("CHECK late: STATUS writes that met a late load: %0d loaded before the write's edge, %0d at or after it, %0d next to a cfg_clk edge",
++             meet_judged[0], meet_judged[2], meet_judged[1]);
 +  endtask
 +
    // WATCHDOG
    initial begin : stopper
      wait (stop_request);
-@@ -2613,6 +2949,7 @@
+@@ -2613,6 +2998,7 @@
        "cfg_reset":    watchdog_ns = 2.0e6;
        "both_resets":  watchdog_ns = 1.5e6;
        "settings":     watchdog_ns = 1.5e6;
@@ -453,7 +509,7 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
        default: ;
      endcase
  
-@@ -2659,6 +2996,7 @@
+@@ -2659,6 +3045,7 @@
        "cfg_reset":    run_cfg_reset();
        "both_resets":  run_both_resets();
        "settings":     run_settings();
