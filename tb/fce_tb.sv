@@ -970,8 +970,6 @@ module fce_tb;
   logic [31:0] host_rdata = 32'h0;
   bit          host_err = 1'b0;
   real         host_sample_time = -1.0;
-  bit          host_drop = 1'b0;               // give the request up if a cfg reset cuts it
-  logic [7:0]  host_next_addr = 8'h0;          // and set up this address in its place
   int          last_transfer_cycles = 0;
   int          transfers = 0;
 
@@ -985,7 +983,6 @@ module fce_tb;
     int          cycles;
     int          total;
     int          hold;
-    bit          dropped;
     forever begin
       wait (host_go);
       host_go = 1'b0;
@@ -1030,15 +1027,9 @@ module fce_tb;
       // wait for reg_ack
       cycles = 0;
       total = 0;
-      dropped = 1'b0;
       forever begin
         @(negedge cfg_clk);
         total++;
-        if (cfg_rst_n !== 1'b1 && host_drop) begin
-          request_cfg_hit = 1'b1;
-          dropped = 1'b1;
-          break;
-        end
         if (cfg_rst_n !== 1'b1 || cfg_edges <= 2) begin
           if (cfg_rst_n !== 1'b1)
             request_cfg_hit = 1'b1;
@@ -1056,25 +1047,6 @@ module fce_tb;
           stop_request = 1'b1;
         end
       end
-
-      // dropped in the cfg reset, with no answer
-      if (dropped) begin
-        #(DRIVE_SKEW);
-        reg_req = 1'b0;
-        reg_write = 1'b0;
-        reg_addr = host_next_addr;
-        reg_wdata = 32'h0;
-        request_open = 1'b0;
-        reg_judge(write, addr, wdata, 32'h0, 1'b1);
-        transfers++;
-        last_transfer_cycles = total;
-        host_sample_time = -1.0;
-        host_rdata = 32'h0;
-        host_err = 1'b1;
-        host_done = 1'b1;
-        continue;
-      end
-
       request_ack_time = $realtime - CFG_PERIOD / 2.0;
       err = reg_err;
       rdata = reg_rdata;
@@ -2380,61 +2352,6 @@ module fce_tb;
     end
   endtask
 
-  function automatic real next_core_rise(input real after);
-    real rise;
-    rise = last_core_rise;
-    while (rise <= after)
-      rise += core_period;
-    return rise;
-  endfunction
-
-  // The core takes a request on its third edge after the cfg_clk edge that raises req_level, which
-  // can fall after the next cfg_clk edge. A cfg reset then cuts the request after the core has seen
-  // it, and the host drops it and sets up a read of BANK_ADDR. The cut write of CTRL may act, but
-  // BANK_ADDR must keep its value.
-  // Lead of the core's first edge after the port's edge, 0.5 ns clear of every cfg_clk edge that counts
-  localparam real TAKE_LEAD_MIN = 5.9;
-  localparam real TAKE_LEAD_MAX = 6.8;
-
-  task automatic cfg_reset_drop();
-    real edge_time;
-    real lead;
-    bit  found;
-    reg_wr(R_BANK_ADDR, 32'h0000_02A5);
-
-    // a cfg_clk fall from which the port's edge has the wanted lead
-    found = 1'b0;
-    for (int k = 0; k < 64 && !found; k++) begin
-      @(negedge cfg_clk);
-      edge_time = $realtime + 1.5 * CFG_PERIOD;
-      lead = next_core_rise(edge_time) - edge_time;
-      found = (lead >= TAKE_LEAD_MIN && lead <= TAKE_LEAD_MAX);
-    end
-    if (!found) begin
-      fail("bench: no cfg_clk edge gives the core's third edge after the next cfg_clk edge");
-      return;
-    end
-
-    host_drop = 1'b1;
-    host_next_addr = R_BANK_ADDR;
-    fork
-      reg_wr(R_CTRL, 32'h0);
-      begin
-        wait (reg_req === 1'b1);
-        edge_time = $realtime - DRIVE_SKEW + CFG_PERIOD / 2.0;
-        lead = next_core_rise(edge_time) - edge_time;
-        if (lead < TAKE_LEAD_MIN || lead > TAKE_LEAD_MAX)
-          fail($sformatf("bench: the core's first edge came %0.3f ns after the port's edge", lead));
-        #(edge_time + TAKE_LEAD_MAX + 0.7 - $realtime);
-        cfg_reset_pulse(RESET_LENGTH);
-      end
-    join
-    host_drop = 1'b0;
-    wait_cfg_live();
-    reg_peek(R_BANK_ADDR);
-    reg_peek(R_CTRL);
-  endtask
-
   task automatic run_cfg_reset();
     start_case("nominal", 1'b0);
 
@@ -2478,7 +2395,6 @@ module fce_tb;
     wait_done(2 * CONTROL_CYCLES);
     read_back(2, 0, 256);
     reg_peek(R_STATUS);
-    cfg_reset_drop();
     $display("CHECK cfg_reset: %0d transfers, %0d bank words read back", transfers, words_checked);
 
     reg_wr(R_CTRL, 32'h1);

@@ -1,5 +1,5 @@
 diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
-index 41e4818..6cb76e9 100644
+index 28afc7f..6cb76e9 100644
 --- a/tb/fce_tb.sv
 +++ b/tb/fce_tb.sv
 @@ -17,6 +17,8 @@ module fce_tb;
@@ -98,7 +98,24 @@ index 41e4818..6cb76e9 100644
        for (int w = 0; w < words_per_estimate; w++)
          if (reference_words[w] != case_expected[53 * k + w][31:0]) begin
            bad++;
-@@ -1019,7 +1036,7 @@ module fce_tb;
+@@ -970,6 +987,8 @@ module fce_tb;
+   logic [31:0] host_rdata = 32'h0;
+   bit          host_err = 1'b0;
+   real         host_sample_time = -1.0;
++  bit          host_drop = 1'b0;               // give the request up if a cfg reset cuts it
++  logic [7:0]  host_next_addr = 8'h0;          // and set up this address in its place
+   int          last_transfer_cycles = 0;
+   int          transfers = 0;
+ 
+@@ -983,6 +1002,7 @@ module fce_tb;
+     int          cycles;
+     int          total;
+     int          hold;
++    bit          dropped;
+     forever begin
+       wait (host_go);
+       host_go = 1'b0;
+@@ -1016,7 +1036,7 @@ module fce_tb;
        end
        if (write && addr == R_SOLVER) begin
          pending_solver_valid = 1'b1;
@@ -107,7 +124,49 @@ index 41e4818..6cb76e9 100644
        end
        #(DRIVE_SKEW);
        reg_write = write;
-@@ -1297,10 +1314,10 @@ module fce_tb;
+@@ -1027,9 +1047,15 @@ module fce_tb;
+       // wait for reg_ack
+       cycles = 0;
+       total = 0;
++      dropped = 1'b0;
+       forever begin
+         @(negedge cfg_clk);
+         total++;
++        if (cfg_rst_n !== 1'b1 && host_drop) begin
++          request_cfg_hit = 1'b1;
++          dropped = 1'b1;
++          break;
++        end
+         if (cfg_rst_n !== 1'b1 || cfg_edges <= 2) begin
+           if (cfg_rst_n !== 1'b1)
+             request_cfg_hit = 1'b1;
+@@ -1047,6 +1073,25 @@ module fce_tb;
+           stop_request = 1'b1;
+         end
+       end
++
++      // dropped in the cfg reset, with no answer
++      if (dropped) begin
++        #(DRIVE_SKEW);
++        reg_req = 1'b0;
++        reg_write = 1'b0;
++        reg_addr = host_next_addr;
++        reg_wdata = 32'h0;
++        request_open = 1'b0;
++        reg_judge(write, addr, wdata, 32'h0, 1'b1);
++        transfers++;
++        last_transfer_cycles = total;
++        host_sample_time = -1.0;
++        host_rdata = 32'h0;
++        host_err = 1'b1;
++        host_done = 1'b1;
++        continue;
++      end
++
+       request_ack_time = $realtime - CFG_PERIOD / 2.0;
+       err = reg_err;
+       rdata = reg_rdata;
+@@ -1269,10 +1314,10 @@ module fce_tb;
          if (write) begin
            if (maybe) begin
              model_solver_open = 1'b1;
@@ -120,7 +179,7 @@ index 41e4818..6cb76e9 100644
              model_solver_open = 1'b0;
            end
          end
-@@ -1791,11 +1808,11 @@ module fce_tb;
+@@ -1763,11 +1808,11 @@ module fce_tb;
    endtask
  
    // RUNS
@@ -134,7 +193,7 @@ index 41e4818..6cb76e9 100644
      stream_print = 1'b1;
      case_track_next = 0;
      @(negedge core_clk);
-@@ -1807,7 +1824,7 @@ module fce_tb;
+@@ -1779,7 +1824,7 @@ module fce_tb;
      end
      wait_done(4 * CONTROL_CYCLES);
      stream_print = 1'b0;
@@ -143,7 +202,77 @@ index 41e4818..6cb76e9 100644
      check_quiet_registers();
  
      // right-hand side of the last frame
-@@ -2570,6 +2587,233 @@ module fce_tb;
+@@ -2352,6 +2397,61 @@ module fce_tb;
+     end
+   endtask
+ 
++  function automatic real next_core_rise(input real after);
++    real rise;
++    rise = last_core_rise;
++    while (rise <= after)
++      rise += core_period;
++    return rise;
++  endfunction
++
++  // The core takes a request on its third edge after the cfg_clk edge that raises req_level, which
++  // can fall after the next cfg_clk edge. A cfg reset then cuts the request after the core has seen
++  // it, and the host drops it and sets up a read of BANK_ADDR. The cut write of CTRL may act, but
++  // BANK_ADDR must keep its value.
++  // Lead of the core's first edge after the port's edge, 0.5 ns clear of every cfg_clk edge that counts
++  localparam real TAKE_LEAD_MIN = 5.9;
++  localparam real TAKE_LEAD_MAX = 6.8;
++
++  task automatic cfg_reset_drop();
++    real edge_time;
++    real lead;
++    bit  found;
++    reg_wr(R_BANK_ADDR, 32'h0000_02A5);
++
++    // a cfg_clk fall from which the port's edge has the wanted lead
++    found = 1'b0;
++    for (int k = 0; k < 64 && !found; k++) begin
++      @(negedge cfg_clk);
++      edge_time = $realtime + 1.5 * CFG_PERIOD;
++      lead = next_core_rise(edge_time) - edge_time;
++      found = (lead >= TAKE_LEAD_MIN && lead <= TAKE_LEAD_MAX);
++    end
++    if (!found) begin
++      fail("bench: no cfg_clk edge gives the core's third edge after the next cfg_clk edge");
++      return;
++    end
++
++    host_drop = 1'b1;
++    host_next_addr = R_BANK_ADDR;
++    fork
++      reg_wr(R_CTRL, 32'h0);
++      begin
++        wait (reg_req === 1'b1);
++        edge_time = $realtime - DRIVE_SKEW + CFG_PERIOD / 2.0;
++        lead = next_core_rise(edge_time) - edge_time;
++        if (lead < TAKE_LEAD_MIN || lead > TAKE_LEAD_MAX)
++          fail($sformatf("bench: the core's first edge came %0.3f ns after the port's edge", lead));
++        #(edge_time + TAKE_LEAD_MAX + 0.7 - $realtime);
++        cfg_reset_pulse(RESET_LENGTH);
++      end
++    join
++    host_drop = 1'b0;
++    wait_cfg_live();
++    reg_peek(R_BANK_ADDR);
++    reg_peek(R_CTRL);
++  endtask
++
+   task automatic run_cfg_reset();
+     start_case("nominal", 1'b0);
+ 
+@@ -2395,6 +2495,7 @@ module fce_tb;
+     wait_done(2 * CONTROL_CYCLES);
+     read_back(2, 0, 256);
+     reg_peek(R_STATUS);
++    cfg_reset_drop();
+     $display("CHECK cfg_reset: %0d transfers, %0d bank words read back", transfers, words_checked);
+ 
+     reg_wr(R_CTRL, 32'h1);
+@@ -2486,6 +2587,233 @@ module fce_tb;
      check_quiet_registers();
    endtask
  
@@ -377,7 +506,7 @@ index 41e4818..6cb76e9 100644
    // WATCHDOG
    initial begin : stopper
      wait (stop_request);
-@@ -2584,7 +2828,8 @@ module fce_tb;
+@@ -2500,7 +2828,8 @@ module fce_tb;
    end
  
    // MAIN
@@ -387,7 +516,7 @@ index 41e4818..6cb76e9 100644
  
    initial begin : main
      if (!$value$plusargs("test=%s", test_name))
-@@ -2613,6 +2858,13 @@ module fce_tb;
+@@ -2529,6 +2858,13 @@ module fce_tb;
        "cfg_reset":    watchdog_ns = 2.0e6;
        "both_resets":  watchdog_ns = 1.5e6;
        "settings":     watchdog_ns = 1.5e6;
@@ -401,7 +530,7 @@ index 41e4818..6cb76e9 100644
        default: ;
      endcase
  
-@@ -2650,7 +2902,7 @@ module fce_tb;
+@@ -2566,7 +2902,7 @@ module fce_tb;
      reg_peek(R_BANK_ADDR);
  
      case (test_name)
@@ -410,7 +539,7 @@ index 41e4818..6cb76e9 100644
        "extremes":     run_extremes();
        "reload":       run_reload();
        "backpressure": run_backpressure();
-@@ -2659,6 +2911,13 @@ module fce_tb;
+@@ -2575,6 +2911,13 @@ module fce_tb;
        "cfg_reset":    run_cfg_reset();
        "both_resets":  run_both_resets();
        "settings":     run_settings();

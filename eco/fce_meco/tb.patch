@@ -91,7 +91,24 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
        else if (est_high_pct >= 100)
          est_ready = 1'b1;
        else
-@@ -1009,6 +1037,9 @@
+@@ -970,6 +998,8 @@
+   logic [31:0] host_rdata = 32'h0;
+   bit          host_err = 1'b0;
+   real         host_sample_time = -1.0;
++  bit          host_drop = 1'b0;               // give the request up if a cfg reset cuts it
++  logic [7:0]  host_next_addr = 8'h0;          // and set up this address in its place
+   int          last_transfer_cycles = 0;
+   int          transfers = 0;
+ 
+@@ -983,6 +1013,7 @@
+     int          cycles;
+     int          total;
+     int          hold;
++    bit          dropped;
+     forever begin
+       wait (host_go);
+       host_go = 1'b0;
+@@ -1006,6 +1037,9 @@
        request_count0[1] = model_framing;
        request_count0[2] = model_discarded;
        request_latency0 = model_latency;
@@ -101,7 +118,49 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
        request_frame0 = frame_serial;
        request_bank_addr = model_bank_addr;
        request_wdata_lo = model_wdata_lo;
-@@ -1175,7 +1206,7 @@
+@@ -1027,9 +1061,15 @@
+       // wait for reg_ack
+       cycles = 0;
+       total = 0;
++      dropped = 1'b0;
+       forever begin
+         @(negedge cfg_clk);
+         total++;
++        if (cfg_rst_n !== 1'b1 && host_drop) begin
++          request_cfg_hit = 1'b1;
++          dropped = 1'b1;
++          break;
++        end
+         if (cfg_rst_n !== 1'b1 || cfg_edges <= 2) begin
+           if (cfg_rst_n !== 1'b1)
+             request_cfg_hit = 1'b1;
+@@ -1047,6 +1087,25 @@
+           stop_request = 1'b1;
+         end
+       end
++
++      // dropped in the cfg reset, with no answer
++      if (dropped) begin
++        #(DRIVE_SKEW);
++        reg_req = 1'b0;
++        reg_write = 1'b0;
++        reg_addr = host_next_addr;
++        reg_wdata = 32'h0;
++        request_open = 1'b0;
++        reg_judge(write, addr, wdata, 32'h0, 1'b1);
++        transfers++;
++        last_transfer_cycles = total;
++        host_sample_time = -1.0;
++        host_rdata = 32'h0;
++        host_err = 1'b1;
++        host_done = 1'b1;
++        continue;
++      end
++
+       request_ack_time = $realtime - CFG_PERIOD / 2.0;
+       err = reg_err;
+       rdata = reg_rdata;
+@@ -1147,7 +1206,7 @@
    function automatic int predicted_outcome(input bit write, input logic [7:0] addr);
      if (addr > R_RDATA_HI)
        return 1;
@@ -110,7 +169,7 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
        return 1;
      if (!bank_access(addr))
        return 0;
-@@ -1200,11 +1231,23 @@
+@@ -1172,11 +1231,23 @@
                       span > 0 ? $sformatf(" to %0d", last & 255) : ""));
    endfunction
  
@@ -136,7 +195,7 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
      if (!request_phase_mask[phase])
        fail($sformatf("STATUS.phase is %0d, expected one of mask %08b", phase, request_phase_mask));
      if (value[3] != (phase != 0))
-@@ -1273,6 +1316,7 @@
+@@ -1245,6 +1316,7 @@
      int          bank;
      int          index;
      logic [63:0] word;
@@ -144,7 +203,7 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
      bank = int'(model_bank_addr[10:8]);
      index = int'(model_bank_addr[7:0]);
      if (bank_access(addr) && addr != R_BANK_ADDR && model_bank_addr_open)
-@@ -1311,7 +1355,21 @@
+@@ -1283,7 +1355,21 @@
            model_solver_open = 1'b0;
          end
        R_STATUS:
@@ -167,7 +226,77 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
            check_status(rdata);
        R_LATENCY:
          if (!maybe) begin
-@@ -2570,6 +2628,333 @@
+@@ -2352,6 +2438,61 @@
+     end
+   endtask
+ 
++  function automatic real next_core_rise(input real after);
++    real rise;
++    rise = last_core_rise;
++    while (rise <= after)
++      rise += core_period;
++    return rise;
++  endfunction
++
++  // The core takes a request on its third edge after the cfg_clk edge that raises req_level, which
++  // can fall after the next cfg_clk edge. A cfg reset then cuts the request after the core has seen
++  // it, and the host drops it and sets up a read of BANK_ADDR. The cut write of CTRL may act, but
++  // BANK_ADDR must keep its value.
++  // Lead of the core's first edge after the port's edge, 0.5 ns clear of every cfg_clk edge that counts
++  localparam real TAKE_LEAD_MIN = 5.9;
++  localparam real TAKE_LEAD_MAX = 6.8;
++
++  task automatic cfg_reset_drop();
++    real edge_time;
++    real lead;
++    bit  found;
++    reg_wr(R_BANK_ADDR, 32'h0000_02A5);
++
++    // a cfg_clk fall from which the port's edge has the wanted lead
++    found = 1'b0;
++    for (int k = 0; k < 64 && !found; k++) begin
++      @(negedge cfg_clk);
++      edge_time = $realtime + 1.5 * CFG_PERIOD;
++      lead = next_core_rise(edge_time) - edge_time;
++      found = (lead >= TAKE_LEAD_MIN && lead <= TAKE_LEAD_MAX);
++    end
++    if (!found) begin
++      fail("bench: no cfg_clk edge gives the core's third edge after the next cfg_clk edge");
++      return;
++    end
++
++    host_drop = 1'b1;
++    host_next_addr = R_BANK_ADDR;
++    fork
++      reg_wr(R_CTRL, 32'h0);
++      begin
++        wait (reg_req === 1'b1);
++        edge_time = $realtime - DRIVE_SKEW + CFG_PERIOD / 2.0;
++        lead = next_core_rise(edge_time) - edge_time;
++        if (lead < TAKE_LEAD_MIN || lead > TAKE_LEAD_MAX)
++          fail($sformatf("bench: the core's first edge came %0.3f ns after the port's edge", lead));
++        #(edge_time + TAKE_LEAD_MAX + 0.7 - $realtime);
++        cfg_reset_pulse(RESET_LENGTH);
++      end
++    join
++    host_drop = 1'b0;
++    wait_cfg_live();
++    reg_peek(R_BANK_ADDR);
++    reg_peek(R_CTRL);
++  endtask
++
+   task automatic run_cfg_reset();
+     start_case("nominal", 1'b0);
+ 
+@@ -2395,6 +2536,7 @@
+     wait_done(2 * CONTROL_CYCLES);
+     read_back(2, 0, 256);
+     reg_peek(R_STATUS);
++    cfg_reset_drop();
+     $display("CHECK cfg_reset: %0d transfers, %0d bank words read back", transfers, words_checked);
+ 
+     reg_wr(R_CTRL, 32'h1);
+@@ -2486,6 +2628,333 @@
      check_quiet_registers();
    endtask
  
@@ -501,7 +630,7 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
    // WATCHDOG
    initial begin : stopper
      wait (stop_request);
-@@ -2613,6 +2998,7 @@
+@@ -2529,6 +2998,7 @@
        "cfg_reset":    watchdog_ns = 2.0e6;
        "both_resets":  watchdog_ns = 1.5e6;
        "settings":     watchdog_ns = 1.5e6;
@@ -509,7 +638,7 @@ diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
        default: ;
      endcase
  
-@@ -2659,6 +3045,7 @@
+@@ -2575,6 +3045,7 @@
        "cfg_reset":    run_cfg_reset();
        "both_resets":  run_both_resets();
        "settings":     run_settings();
