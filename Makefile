@@ -458,6 +458,26 @@ meco-early: meco-synth
 
 meco-ci: signoff-ci-meco meco-stream meco-early
 
+# PLANTED CHANGES TO THE LATE FLAG
+# The third revision's bench must fail each hand-written change to the late
+# flag's logic in a copy of its sources, and pass the unmodified copy. Each
+# copy is built on its own, which takes minutes, so make test leaves it out.
+.PHONY: meco-late-plant meco-late-plant-selftest
+
+meco-late-plant: meco-src
+	python3 scripts/meco_late_plant.py --jobs $(NUM_THREADS)
+
+# The check must fail a plant that changes nothing observable.
+meco-late-plant-selftest: meco-src
+	@mkdir -p build/checks/fce_meco/late_plant_bad
+	@python3 scripts/meco_late_plant.py --jobs $(NUM_THREADS) --harmless --only bound_in_hex \
+	  --out build/checks/fce_meco/late_plant_bad > build/checks/fce_meco/late_plant_bad/verdict.txt 2>&1 || true
+	@cat build/checks/fce_meco/late_plant_bad/verdict.txt
+	@grep -q "^MISSED bound_in_hex" build/checks/fce_meco/late_plant_bad/verdict.txt \
+	  && grep -q "^LATE PLANT FAIL" build/checks/fce_meco/late_plant_bad/verdict.txt \
+	  || { echo "meco-late-plant-selftest: the check did not fail the plant that changes nothing"; exit 1; }
+	@echo "meco-late-plant-selftest: the check failed the plant that changes nothing, as it must"
+
 # SECOND REVISION: ECO
 # The patch is copied into the base's final database, placed, repaired,
 # routed incrementally and filled; the stage writes the GDS too.
