@@ -289,7 +289,8 @@ In ``fce_meco`` ``STATUS[4]`` is the late flag (``plan.rst``, Third revision).
 At that edge the flag is set if the new ``LATENCY`` is above 1,600, which is 1,601 or more, and a figure of exactly 1,600 leaves it as it was.
 With ``est_ready`` held high every frame takes 1,505 cycles, so the flag reports only a receiver that held ``est_ready`` low.
 A write to ``STATUS`` completes without ``reg_err``, clears the flag if its bit 4 is set, and changes nothing else.
-It acts at the fourth rising ``core_clk`` edge after the first rising ``cfg_clk`` edge at which ``reg_req`` is high, as every request does in the core, and a read returns what the register held before that edge; where a ``core_clk`` edge falls within 0.5 ns of that ``cfg_clk`` edge, it may or may not count.
+It acts at the fourth rising ``core_clk`` edge after the rising ``cfg_clk`` edge at which the port forwards it, as every request does in the core, and a read returns what the register held before that edge. Where a ``core_clk`` edge falls within 0.5 ns of that ``cfg_clk`` edge, it may or may not count.
+The port forwards a request at the first rising ``cfg_clk`` edge at which ``reg_req`` is high, once the core's acknowledge of the previous request has crossed back. With both clocks at their functional frequencies that has always happened by the third ``cfg_clk`` edge after the one at which ``reg_ack`` fell, so a request raised sooner is forwarded at that third edge at the latest.
 A set and a clearing write at the same edge leave the flag set.
 A core reset clears the flag, and a cfg reset leaves it as it is.
 The estimate stream of ``fce_meco`` is that of ``fce`` cycle for cycle.
