@@ -209,5 +209,25 @@ Area is standard-cell area without fill, and overflow is the total of a scratch 
      - router 0, KLayout DRC pass, strict antenna deck 0 markers
      - 900,309 without macros (the base's cells)
      - ``r019_meco_trial.rst``
+   * - R020
+     - be29321, clean clone, ``make signoff RECORD=--release``
+     - ``fce``, ``fce_eco`` and ``fce_meco`` SIGNOFF PASS under the release bars, every own check of the three passes
+     - +0.532, +0.524, +0.466
+     - 0.000
+     - +0.045, +0.046, +0.045
+     - 0
+     - router 0, KLayout DRC pass without the extra rules (release), strict antenna deck 0 markers at each
+     - 900,309, 903,076 and 900,309 without macros
+     - ``r020_release_be29321.rst``
+   * - R021
+     - 0c04036, clean clone, ``make signoff RECORD=--release`` (release 1.2)
+     - ``fce``, ``fce_eco`` and ``fce_meco`` SIGNOFF PASS under the release bars, every own check of the three passes
+     - +0.532, +0.524, +0.466
+     - 0.000
+     - +0.045, +0.046, +0.045
+     - 0
+     - router 0, KLayout DRC pass without the extra rules (release), strict antenna deck 0 markers at each
+     - 900,309, 903,076 and 900,309 without macros
+     - ``r021_release.rst``
 
 The stream of the workload run is recorded in ``streams/``, with the second revision's workload at ``LEAVE_K`` = 10 beside it.
