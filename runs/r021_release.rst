@@ -350,7 +350,11 @@ Worst paths (``make final-paths``), slack in ns:
                                0.047  SRAM write     u_banks.response_address[8]_reg/Q -> u_banks.u_bank_g1.u_macro/A_ADDR[0]
                                0.059  SRAM write     u_banks.parameter_write_data[10]_reg/Q -> u_banks.u_bank_p.u_macro/A_DIN[10]
              shift setup slow 25.922  reg port       reg_req -> u_port_cfg.req_addr[2]_reg/D
+                              26.059  reg port       reg_req -> u_port_cfg.req_wdata[5]_reg/D
+                              26.177  reg port       reg_req -> u_port_cfg.req_wdata[4]_reg/D
              shift hold fast   0.046  scan port      scan_in[1] -> u_intake.buffer[426]_reg/SCD
+                               0.063  scan chain     spare_12_flop_0/Q -> g_lane[7].u_lane.one[5]_reg/SCD
+                               0.070  scan chain     u_banks.parameter_write_data[26]_reg/Q -> u_intake.buffer[607]_reg/SCD
    fce_meco  func setup slow   0.466  register block u_regs.op_select[5]_reg/Q -> u_regs.resp_rdata[4]_reg/D
                                0.535  banks          u_banks.read_bank[7]_reg/Q -> u_banks.bank_read_data[23]_reg/D
                                0.602  meas port      meas_valid -> u_regs.u_gate_frame.u_cell/GATE
@@ -358,14 +362,33 @@ Worst paths (``make final-paths``), slack in ns:
                                0.052  SRAM write     u_banks.response_address[8]_reg/Q -> u_banks.u_bank_g1.u_macro/A_ADDR[0]
                                0.059  SRAM write     u_banks.parameter_write_data[10]_reg/Q -> u_banks.u_bank_p.u_macro/A_DIN[10]
              shift setup slow 25.922  reg port       reg_req -> u_port_cfg.req_addr[2]_reg/D
+                              26.069  reg port       reg_req -> u_port_cfg.req_wdata[5]_reg/D
+                              26.183  reg port       reg_req -> u_port_cfg.req_wdata[4]_reg/D
              shift hold fast   0.045  scan port      scan_in[1] -> u_intake.buffer[426]_reg/SCD
+                               0.063  scan chain     spare_12_flop_0/Q -> g_lane[7].u_lane.one[5]_reg/SCD
+                               0.070  scan chain     u_banks.parameter_write_data[26]_reg/Q -> u_intake.buffer[607]_reg/SCD
 
 Loop stages at slow, setup slack in ns (``fce`` / ``fce_eco`` / ``fce_meco``): S1 2.284 / 2.250 / 2.284, S2 0.880 / 0.821 / 0.880, S3 1.346 / 1.356 / 1.346, S4 1.648 / 1.489 / 1.648, SRAM read capture 0.970 at each.
 
 Pictures
 --------
 
-The base's layout, clock-tree and spare-map pictures have the md5 of R018's (``images/r018_layout.png``, ``images/r018_clock_tree.png``, ``images/r018_spare_map.png``), and the third revision's spare map that of R019's (``images/r019_spare_map.png``).
+The base's layout, clock-tree and spare-map pictures have the md5 of R018's, and the third revision's spare map that of R019's, so those files are shown here.
+
+.. image:: images/r018_layout.png
+   :width: 100%
+
+Routed layout of R021's base (the file of R018, same md5).
+
+.. image:: images/r018_spare_map.png
+   :width: 100%
+
+Spare map of R021's base: the 63 islands, two of them on ``cfg_clk``, every cell spare (the file of R018, same md5).
+
+.. image:: images/r019_spare_map.png
+   :width: 100%
+
+Spare map of R021's third revision: the 21 spares used by the metal fix and the 58 rerouted nets marked (the file of R019, same md5).
 
 .. image:: images/r021_fce_eco_layout.png
    :width: 100%
