@@ -117,7 +117,8 @@ reset-sim: $(BASE)/1_synth.v
 	scripts/reset_sim.sh rtl
 	scripts/reset_sim.sh netlist $(BASE)/1_synth.v
 
-test: model-test signoff-ci stream flow-ci sram-pins reset-sim targets early antenna-selftest eco-ci meco-ci power-split-selftest
+test: model-test signoff-ci stream flow-ci sram-pins reset-sim targets early antenna-selftest eco-ci meco-ci grade-ci \
+  power-split-selftest base-md5-selftest
 
 # CLOCK TREE, ROUTING AND GDS
 .PHONY: cts groute route antenna final gds
@@ -186,9 +187,12 @@ RECORD ?=
   current-density current-density-selftest clock-report spare-sinks spare-sinks-selftest final-paths pictures density \
   power-split power-split-selftest cts-power spare-report spare-report-selftest sram-pins-spare-reset sram-pins-spare-reset-selftest
 
-# The third revision has a folder of its own.
+# The third revision and the grade have folders of their own.
 ifeq ($(REVISION),fce_meco)
 SIGNOFF_DIR := build/signoff/meco_full
+endif
+ifeq ($(REVISION),fce_150)
+SIGNOFF_DIR := build/signoff/grade_full
 endif
 
 # Every revision, the base first, since the others start from its database
@@ -240,10 +244,11 @@ sram-pins-spare-reset-selftest: $(BUILD)/final.odb
 	  || { echo "sram-pins-spare-reset-selftest: the check did not fail the spare flop ahead of an SRAM pin register"; exit 1; }
 	@echo "sram-pins-spare-reset-selftest: the check failed the spare flop ahead of an SRAM pin register, as it must"
 
-# The second revision has no floorplan of its own: its utilization at the
-# floorplan is the base's.
+# The later revisions have no floorplan of their own: their utilization at
+# the floorplan is the base's. The grade has its own.
 targets-final: $(BUILD)/final.odb
-	ODB=$(BUILD)/final.odb FLOORPLAN_ODB=$(BASE)/3_scan.odb $(OPENROAD) flow/check_targets.tcl
+	ODB=$(BUILD)/final.odb FLOORPLAN_ODB=$(if $(filter fce_150,$(REVISION)),$(GRADE),$(BASE))/3_scan.odb \
+	  $(OPENROAD) flow/check_targets.tcl
 
 antenna-strict: $(BUILD)/final.gds
 	scripts/antenna_strict.sh $(BUILD)/final.gds build/checks/$(REVISION)/antenna
@@ -525,3 +530,104 @@ $(MECO_BUILD)/final.gds: $(MECO_BUILD)/final.odb ;
 
 density: $(BUILD)/final.gds
 	$(PYTHON_EXE) scripts/layer_density.py $(BUILD)/final.gds $(BUILD)/reports/density.txt
+
+# 150 MHZ GRADE
+# fce_150 is the base's RTL closed at 6.666 ns on the base's floorplan, built
+# stage by stage in build/fce_150 by the base's scripts with DESIGN=fce_150.
+# Its hashes hold GRADE_THREADS, and the base's files are order-only inputs,
+# so no grade target rebuilds or rewrites a stage of the base.
+GRADE := build/fce_150
+GRADE_THREADS ?= 4
+GRADE_SDC := $(call design,fce_150,["flow"]["sdc"])
+GRADE_ENV := DESIGN=fce_150 DESIGN_JSON=designs/fce_150.json SDC_FILES="$(GRADE_SDC)" NUM_THREADS=$(GRADE_THREADS)
+GRADE_OPENROAD := openroad -exit -no_init -threads $(GRADE_THREADS)
+.PHONY: grade-synth grade-floorplan grade-place grade-spares grade-repair grade-detail-place grade-cts grade-groute \
+  grade-route grade-antenna grade-final grade-gds grade-flow-ci
+
+grade-synth: $(GRADE)/1_synth.v
+grade-floorplan: $(GRADE)/2_floorplan.odb
+grade-place: $(GRADE)/5_place.odb
+grade-spares: $(GRADE)/5_2_stitch.odb
+grade-repair: $(GRADE)/6_repair.odb
+grade-detail-place: $(GRADE)/7_detail_place.odb
+grade-cts: $(GRADE)/8_cts.odb
+grade-groute: $(GRADE)/9_groute.odb
+grade-route: $(GRADE)/10_route.odb
+grade-antenna: $(GRADE)/10_1_antenna.odb
+grade-final: $(GRADE)/final.odb
+grade-gds: $(GRADE)/final.gds
+grade-flow-ci: grade-place grade-spares
+
+define grade_stage
+$(GRADE)/$(1).hash: $(3) FORCE
+	@mkdir -p $(GRADE)/logs
+	@NUM_THREADS=$(GRADE_THREADS) flow/hash.sh $$@ $(4) $(3)
+
+$(2): $(GRADE)/$(1).hash | $(6)
+	@echo "== fce_150 $(1)"
+	@SECONDS=0; $(5) 2>&1 | tee $(GRADE)/logs/$(1).log && echo "$(1) took $$$$SECONDS s" | tee -a $(GRADE)/logs/$(1).log
+endef
+
+$(eval $(call grade_stage,synth,$(GRADE)/1_synth.v,,flow/synth.tcl flow/settings.tcl designs/fce_150.json $(RTL),\
+  $(GRADE_ENV) $(YOSYS) flow/synth.tcl))
+$(eval $(call grade_stage,floorplan,$(GRADE)/2_floorplan.odb,$(GRADE)/1_synth.v,flow/floorplan.tcl $(COMMON) $(GRADE_SDC),\
+  $(GRADE_ENV) OUTLINE_ODB=$(BASE)/2_floorplan.odb $(GRADE_OPENROAD) flow/floorplan.tcl,$(BASE)/2_floorplan.odb))
+$(eval $(call grade_stage,scan,$(GRADE)/3_scan.odb,$(GRADE)/2_floorplan.odb,flow/scan.tcl $(COMMON) $(GRADE_SDC),\
+  $(GRADE_ENV) $(GRADE_OPENROAD) flow/scan.tcl))
+$(eval $(call grade_stage,pdn,$(GRADE)/4_pdn.odb,$(GRADE)/3_scan.odb,flow/pdn.tcl $(COMMON) $(GRADE_SDC),\
+  $(GRADE_ENV) $(GRADE_OPENROAD) flow/pdn.tcl))
+$(eval $(call grade_stage,place,$(GRADE)/5_place.odb,$(GRADE)/4_pdn.odb,flow/place.tcl flow/picture.py $(COMMON) $(GRADE_SDC),\
+  $(GRADE_ENV) $(GRADE_OPENROAD) flow/place.tcl))
+$(eval $(call grade_stage,spares,$(GRADE)/5_1_spares.odb,$(GRADE)/5_place.odb,flow/spares.tcl $(COMMON) $(GRADE_SDC),\
+  $(GRADE_ENV) $(GRADE_OPENROAD) flow/spares.tcl))
+$(eval $(call grade_stage,stitch,$(GRADE)/5_2_stitch.odb,$(GRADE)/5_1_spares.odb,flow/stitch.tcl $(COMMON) $(GRADE_SDC),\
+  $(GRADE_ENV) $(GRADE_OPENROAD) flow/stitch.tcl))
+$(eval $(call grade_stage,repair,$(GRADE)/6_repair.odb,$(GRADE)/5_2_stitch.odb,flow/repair.tcl flow/picture.py $(COMMON) $(GRADE_SDC),\
+  $(GRADE_ENV) $(GRADE_OPENROAD) flow/repair.tcl))
+$(eval $(call grade_stage,detail_place,$(GRADE)/7_detail_place.odb,$(GRADE)/6_repair.odb,flow/detail_place.tcl flow/picture.py $(COMMON) $(GRADE_SDC),\
+  $(GRADE_ENV) $(GRADE_OPENROAD) flow/detail_place.tcl))
+$(eval $(call grade_stage,cts,$(GRADE)/8_cts.odb,$(GRADE)/7_detail_place.odb,flow/cts.tcl flow/clock.tcl $(COMMON) $(GRADE_SDC),\
+  $(GRADE_ENV) $(GRADE_OPENROAD) flow/cts.tcl))
+$(eval $(call grade_stage,groute,$(GRADE)/9_groute.odb,$(GRADE)/8_cts.odb,flow/groute.tcl flow/clock.tcl flow/picture.py $(COMMON) $(GRADE_SDC),\
+  $(GRADE_ENV) $(GRADE_OPENROAD) flow/groute.tcl))
+$(eval $(call grade_stage,route,$(GRADE)/10_route.odb,$(GRADE)/9_groute.odb,flow/route.tcl flow/clock.tcl $(COMMON) $(GRADE_SDC),\
+  $(GRADE_ENV) $(GRADE_OPENROAD) flow/route.tcl))
+$(eval $(call grade_stage,antenna,$(GRADE)/10_1_antenna.odb,$(GRADE)/10_route.odb,flow/antenna.tcl flow/clock.tcl flow/gds.py scripts/antenna_strict.sh $(COMMON) $(GRADE_SDC),\
+  $(GRADE_ENV) $(GRADE_OPENROAD) flow/antenna.tcl))
+$(eval $(call grade_stage,final,$(GRADE)/final.odb,$(GRADE)/10_1_antenna.odb,flow/final.tcl flow/picture.py $(COMMON) $(GRADE_SDC),\
+  $(GRADE_ENV) $(GRADE_OPENROAD) flow/final.tcl))
+$(eval $(call grade_stage,gds,$(GRADE)/final.gds,$(GRADE)/final.odb,flow/gds.py,\
+  klayout -zz -r flow/gds.py -rd def_file=$(GRADE)/final.def -rd out=$(GRADE)/final.gds))
+
+# RELEASED BASE
+# Every stage database and netlist of build/fce against release 1.2's (R021).
+.PHONY: base-md5 base-md5-selftest
+
+base-md5:
+	scripts/base_md5.sh build/fce
+
+# The check must fail a list in which one database's md5 differs.
+base-md5-selftest:
+	@mkdir -p build/checks/base_md5_bad
+	@sed '/ 8_cts.odb$$/s/^./x/' runs/r021_fce_md5.txt > build/checks/base_md5_bad/list.txt
+	@BASE_MD5_LIST=build/checks/base_md5_bad/list.txt scripts/base_md5.sh build/fce > build/checks/base_md5_bad/verdict.txt 2>&1 || true
+	@grep -E "DIFFERS|FAIL|PASS" build/checks/base_md5_bad/verdict.txt
+	@grep -q "^8_cts.odb .* DIFFERS" build/checks/base_md5_bad/verdict.txt && grep -q "^BASE MD5 FAIL" build/checks/base_md5_bad/verdict.txt \
+	  || { echo "base-md5-selftest: the check did not fail the altered list"; exit 1; }
+	@echo "base-md5-selftest: the check failed the altered list, as it must"
+
+# 150 MHZ GRADE: CI
+# The grade's bench is the base's at 6.666 ns. Its placed database is held
+# to the floorplan targets on its own floorplan, and judged by --early.
+.PHONY: signoff-ci-grade grade-targets grade-early grade-ci
+
+signoff-ci-grade:
+	signoff run signoff/fce_150.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/grade_ci
+
+grade-targets: $(GRADE)/5_place.odb
+	$(GRADE_ENV) ODB=$(GRADE)/5_place.odb FLOORPLAN_ODB=$(GRADE)/3_scan.odb $(GRADE_OPENROAD) flow/check_targets.tcl
+
+grade-early: $(GRADE)/5_place.odb
+	signoff run signoff/fce_150.toml --early $(GRADE)/5_place.odb -j $(GRADE_THREADS) --out build/signoff/grade_early
+
+grade-ci: signoff-ci-grade grade-flow-ci grade-targets grade-early

@@ -10,7 +10,7 @@ foreach lef $sram_lefs {
   read_lef $lef
 }
 read_verilog $build_dir/1_synth.v
-link_design $design
+link_design [dict get $design_config top]
 read_constraints
 set_dont_use $dont_use
 
@@ -68,9 +68,18 @@ set margin_x [expr { 21 * [dbu $track_pitch_x] }]
 set margin_y [expr { 3 * $row_height }]
 
 # The die height H solves (4H - 2 margin_x)(H - 2 margin_y) = core area.
-set core_target [expr { ($cell_area + $macro_area) / $utilization * $units * $units }]
-set linear [expr { 8.0 * $margin_y + 2.0 * $margin_x }]
-set die_height [expr { ($linear + sqrt($linear * $linear - 16.0 * (4.0 * $margin_x * $margin_y - $core_target))) / 8.0 }]
+# A speed grade takes the die height of the base's floorplan instead, so
+# that it fills the base's slot with the same rows, macros and pins.
+if { [info exists ::env(OUTLINE_ODB)] } {
+  set outline_db [odb::dbDatabase_create]
+  odb::read_db $outline_db $::env(OUTLINE_ODB)
+  set die_height [[[[$outline_db getChip] getBlock] getDieArea] dy]
+  odb::dbDatabase_destroy $outline_db
+} else {
+  set core_target [expr { ($cell_area + $macro_area) / $utilization * $units * $units }]
+  set linear [expr { 8.0 * $margin_y + 2.0 * $margin_x }]
+  set die_height [expr { ($linear + sqrt($linear * $linear - 16.0 * (4.0 * $margin_x * $margin_y - $core_target))) / 8.0 }]
+}
 set rows [expr { round(($die_height - 2 * $margin_y) / $row_height) }]
 set core_height [expr { $rows * $row_height }]
 set die_height [expr { $core_height + 2 * $margin_y }]

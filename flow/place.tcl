@@ -66,6 +66,9 @@ foreach line [split $text "\n"] {
   }
 }
 close $channel
+if { ![file exists $report_dir/5_place.congestion.rpt] } {
+  close [open $report_dir/5_place.congestion.rpt w]
+}
 exec klayout -zz -r $flow_dir/picture.py -rd def_file=$build_dir/5_place.def \
   -rd lefs=[join [concat $tech_lef $cell_lef $sram_lefs] ,] -rd guides=$build_dir/5_place.guide \
   -rd markers=$report_dir/5_place.congestion.rpt -rd out=$report_dir/5_place.congestion.png
