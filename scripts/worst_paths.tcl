@@ -51,81 +51,8 @@ foreach file $sdc_files {
 read_strictly read_spef -corner $corner $spef
 
 # LABEL RULES
-# The first rule that matches a path names it. A rule gives the label, then
-# glob patterns for the startpoint, the endpoint and the clocks (launch>capture,
-# none for an unclocked start). A pattern with a slash names pins, one without
-# names ports, and every pattern must match something in the design.
-set rules {
-  "clock crossing"             *                        *                                      cfg_clk>core_clk
-  "clock crossing"             *                        *                                      core_clk>cfg_clk
-  "reset"                      core_rst_n               *                                      *
-  "reset"                      cfg_rst_n                *                                      *
-  "reset"                      *reset_sync.*/*          *                                      *
-  "reset"                      *                        */RESET_B                              *
-  "scan port"                  scan_*                   *                                      *
-  "scan port"                  *                        scan_*                                 *
-  "meas port"                  meas_*                   *                                      *
-  "meas port"                  *                        meas_*                                 *
-  "est port"                   est_*                    *                                      *
-  "est port"                   *                        est_*                                  *
-  "reg port"                   reg_*                    *                                      *
-  "reg port"                   *                        reg_*                                  *
-  "scan chain"                 *                        */SCD                                  *
-  "S1 lane product"            *                        g_lane*.u_lane.product_*_reg/D         *
-  "S2 slice reduction"         *                        g_slice*.u_slice.slice_*_reg/D         *
-  "S3 solver sum"              *                        u_solver.acc_q*_reg/D                  *
-  "S4 shift, clamp, broadcast" u_solver.acc_q*_reg/*    g_lane*.u_lane.multiplicand_q*_reg/D   *
-  "S4 shift, clamp, broadcast" u_solver.acc_q*_reg/*    g_lane*.u_lane.g_current*_reg/D        *
-  "S4 from frame settings"     u_regs.frame_*_reg/*     g_lane*.u_lane.multiplicand_q*_reg/D   *
-  "S4 from frame settings"     u_regs.frame_*_reg/*     g_lane*.u_lane.g_current*_reg/D        *
-  "SRAM read capture"          *.u_macro/A_DOUT*        *                                      *
-  "SRAM write"                 *                        *.u_macro/*                            *
-  "clock gate"                 *                        */GATE                                 *
-  "register block"             u_regs.*/*               *                                      *
-  "register block"             *                        u_regs.*/*                             *
-  "register block"             u_port_cfg.*/*           *                                      *
-  "register block"             *                        u_port_cfg.*/*                         *
-  "intake"                     *                        u_intake.*/*                           *
-  "control"                    *                        u_control.*/*                          *
-  "moments"                    *                        u_moments.*/*                          *
-  "output"                     *                        u_output.*/*                           *
-  "banks"                      *                        u_banks.*/*                            *
-  "lane"                       *                        g_lane*.u_lane.*/*                     *
-  "slice"                      *                        g_slice*.u_slice.*/*                   *
-  "solver"                     *                        u_solver.*/*                           *
-}
-
-foreach {label start end clocks} $rules {
-  foreach pattern [list $start $end] {
-    if { $pattern eq "*" } {
-      continue
-    }
-    set objects [expr { [string match */* $pattern] ? [get_pins -quiet $pattern] : [get_ports -quiet $pattern] }]
-    set names [lmap object $objects { get_full_name $object }]
-    if { [lsearch -glob $names $pattern] < 0 } {
-      error "rule \"$label\": $pattern matches nothing in the design"
-    }
-  }
-  foreach clock [split $clocks >] {
-    if { $clock ne "*" && [llength [get_clocks -quiet $clock]] == 0 } {
-      error "rule \"$label\": no clock $clock"
-    }
-  }
-}
-
-proc path_label { start end clocks } {
-  foreach {label start_pattern end_pattern clock_pattern} $::rules {
-    if { [string match $start_pattern $start] && [string match $end_pattern $end]
-         && [string match $clock_pattern $clocks] } {
-      return $label
-    }
-  }
-  error "no rule labels the path from $start to $end ($clocks)"
-}
-
-proc clock_name { clock } {
-  return [expr { $clock eq "NULL" ? "none" : [get_name $clock] }]
-}
+source [file dirname [file normalize [info script]]]/path_labels.tcl
+check_label_rules
 
 # WORST PATHS
 # The worst endpoint of every path group is among its group's first three, so
