@@ -195,12 +195,19 @@ ifeq ($(REVISION),fce_150)
 SIGNOFF_DIR := build/signoff/grade_full
 endif
 
-# Every revision, the base first, since the others start from its database
+# Every revision, the base first, since the others start from its database.
+# The grade's flow runs beside them from the base's floorplan on, at its own
+# thread count, and its sign-off follows once the base's layout exists.
 signoff:
 	@status=0; \
+	$(MAKE) --no-print-directory floorplan || exit 1; \
+	mkdir -p $(GRADE)/logs; \
+	$(MAKE) --no-print-directory grade-gds > $(GRADE)/logs/flow.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory REVISION=fce signoff-revision || status=1; \
 	$(MAKE) --no-print-directory REVISION=fce_eco signoff-revision || status=1; \
 	$(MAKE) --no-print-directory REVISION=fce_meco signoff-revision || status=1; \
+	wait $$grade || { tail -20 $(GRADE)/logs/flow.log; echo "make signoff: the grade's flow failed"; status=1; }; \
+	$(MAKE) --no-print-directory REVISION=fce_150 signoff-revision || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed, see above"; fi; \
 	exit $$status
 
@@ -213,7 +220,8 @@ signoff-revision: gds views $(if $(filter fce_meco,$(REVISION)),build/fce_meco/1
 
 final-checks: scan-flush-final reset-sim-final sram-pins-final targets-final antenna-strict \
   current-density current-density-selftest clock-report spare-sinks spare-sinks-selftest final-paths pictures density \
-  power-split power-split-selftest spare-report spare-report-selftest sram-pins-spare-reset sram-pins-spare-reset-selftest
+  power-split power-split-selftest spare-report spare-report-selftest sram-pins-spare-reset sram-pins-spare-reset-selftest \
+  $(if $(filter fce_150,$(REVISION)),grade-classes grade-classes-selftest base-md5 base-md5-selftest)
 
 scan-flush-final: $(BUILD)/final.odb
 	SCAN_FLUSH_DIR=build/checks/$(REVISION)/flush_final scripts/scan_flush.sh $(BUILD)/final.odb $(BUILD)/reports/scan_chains.txt
@@ -631,3 +639,25 @@ grade-early: $(GRADE)/5_place.odb
 	signoff run signoff/fce_150.toml --early $(GRADE)/5_place.odb -j $(GRADE_THREADS) --out build/signoff/grade_early
 
 grade-ci: signoff-ci-grade grade-flow-ci grade-targets grade-early
+
+# 150 MHZ GRADE: PATH CLASSES
+# The loop stages and the classes found short at 6.666 ns, each against its
+# setup floor at slow on the extracted layout.
+.PHONY: grade-classes grade-classes-selftest
+
+grade-classes: $(GRADE)/final.odb
+	$(GRADE_ENV) ODB=$(GRADE)/final.odb SPEF=$(GRADE)/final_slow.spef OUT=$(GRADE)/reports/classes_slow.txt \
+	  $(GRADE_OPENROAD) scripts/class_slack.tcl > $(GRADE)/logs/classes.log 2>&1 || { tail -5 $(GRADE)/logs/classes.log; exit 1; }
+	python3 scripts/grade_classes.py $(GRADE)/reports/classes_slow.txt | tee $(GRADE)/reports/classes_verdict.txt
+
+# The check must fail a table in which S4 has 0.5 ns.
+grade-classes-selftest: $(GRADE)/final.odb
+	@mkdir -p build/checks/fce_150/classes_bad
+	@test -s $(GRADE)/reports/classes_slow.txt || { echo "grade-classes-selftest: run make grade-classes first"; exit 1; }
+	@sed -E 's/^(S4 shift, clamp, broadcast +)-?[0-9]+\.[0-9]+/\1 0.500/' $(GRADE)/reports/classes_slow.txt > build/checks/fce_150/classes_bad/table.txt
+	@python3 scripts/grade_classes.py build/checks/fce_150/classes_bad/table.txt > build/checks/fce_150/classes_bad/verdict.txt 2>&1 || true
+	@grep -E "^S4 shift|GRADE CLASSES" build/checks/fce_150/classes_bad/verdict.txt
+	@grep -q "^S4 shift, clamp, broadcast  *0.500 .*FAIL" build/checks/fce_150/classes_bad/verdict.txt \
+	  && grep -q "^GRADE CLASSES FAIL" build/checks/fce_150/classes_bad/verdict.txt \
+	  || { echo "grade-classes-selftest: the check did not fail S4 at 0.5 ns"; exit 1; }
+	@echo "grade-classes-selftest: the check failed S4 at 0.5 ns, as it must"

@@ -4,7 +4,7 @@ set started [clock milliseconds]
 set corner [expr { [info exists ::env(CORNER)] ? $::env(CORNER) : "slow" }]
 set odb_file [expr { [info exists ::env(ODB)] ? [file normalize $::env(ODB)] : "$build_dir/final.odb" }]
 set spef_file $build_dir/final_$corner.spef
-set sdc_file $root_dir/constraints/fce_func.sdc
+set sdc_file $root_dir/constraints/[expr { $design eq "fce_150" ? "fce_150_func" : "fce_func" }].sdc
 if { $corner ni $corners } {
   error "unknown corner $corner, expected one of $corners"
 }

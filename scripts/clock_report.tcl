@@ -11,9 +11,13 @@ if { $corner ni $corners } {
   error "unknown corner $corner, expected one of $corners"
 }
 
-# The mode names its SDC file. SDC_FILES is ignored, because make exports the
-# functional file alone to every recipe.
+# The mode names its SDC file, and the grade has a functional file of its
+# own. SDC_FILES is ignored, because make exports the functional file alone
+# to every recipe.
 set sdc_files [list $root_dir/constraints/fce_$mode.sdc]
+if { $design eq "fce_150" && $mode eq "func" } {
+  set sdc_files [list $root_dir/constraints/fce_150_func.sdc]
+}
 set spef_file $build_dir/final_$corner.spef
 foreach file [concat $build_dir/final.odb $spef_file $sdc_files] {
   if { ![file exists $file] } {

@@ -2,7 +2,8 @@ source [file dirname [file normalize [info script]]]/../flow/settings.tcl
 
 set odb_file [expr { [info exists ::env(ODB)] ? [file normalize $::env(ODB)] : "$build_dir/final.odb" }]
 set report_file [expr { [info exists ::env(REPORT)] ? [file normalize $::env(REPORT)] : "$report_dir/spare_report.txt" }]
-set plan_file $root_dir/build/fce/reports/spares.txt
+# The later revisions keep the base's islands, and the grade has its own.
+set plan_file $root_dir/build/[expr { $design eq "fce_150" ? "fce_150" : "fce" }]/reports/spares.txt
 set used_file $report_dir/meco_spares.txt
 file delete -force $report_file
 

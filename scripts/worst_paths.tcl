@@ -3,7 +3,7 @@ source [file dirname [file dirname [file normalize [info script]]]]/flow/setting
 set corner [expr { [info exists ::env(CORNER)] ? $::env(CORNER) : "slow" }]
 # The mode is named by the first constraints file (fce_func.sdc or
 # fce_shift.sdc); the second revision's functional exception file follows it.
-set mode [regsub {^fce_} [file rootname [file tail [lindex $sdc_files 0]]] ""]
+set mode [regsub {^fce_(150_)?} [file rootname [file tail [lindex $sdc_files 0]]] ""]
 if { [info exists ::env(REPORT_DIR)] } {
   set report_dir [file normalize $::env(REPORT_DIR)]
 }
