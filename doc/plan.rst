@@ -861,6 +861,100 @@ The 16 wide clock nets are held like every other net, and no cell is added, remo
 Antennas are fixed by layer changes in the route or with the islands' diodes, and hold with their delay cells.
 The change therefore costs at most the masks of Metal1 to Metal4 and Via1 to Via4, and sign-off's ``[frozen]`` holds the base layers, ports, pins, pin order, outline, clock tree, Metal5, TopVia1 and TopMetal1.
 
+150 MHz grade
+-------------
+
+The grade ``fce_150`` is the base's function closed at 150 MHz (6.666 ns) at the slow corner, 1.08 V and 125 C, with hold met at the fast and slow corners.
+It fills the base's slot of the chip, and ``fce_eco`` and ``fce_meco`` stay 137 MHz revisions of the base.
+
+What the grade keeps
+~~~~~~~~~~~~~~~~~~~~
+
+- The RTL frozen at 423616d, so the estimate stream and the latency of 1,505 cycles are the base's, cycle for cycle.
+- The macros and their places, the outline, every pin's shape, edge and order, the power grid, the 63 spare islands and the clock tree's construction.
+  The grade's floorplan takes the die height of the base's floorplan (``OUTLINE_ODB``) in place of sizing the core from its own netlist, and everything else in the floorplan follows from the die.
+- The modes, ``cfg_clk`` at 20 ns, shift at 40 ns on both clocks, and the port budgets in ns: measurement 2.9, estimate 3.3, register port 10 and scan 8 in shift.
+- The four free sinks on the leaves of ``u_gate_solver`` and ``u_gate_frame``, which ``make spare-sinks`` checks at the grade as at the base.
+
+Sign-off's ``[frozen]`` at ``fce_150`` compares the grade with the base's final database and keeps ``ports``, ``pins``, ``pin_order`` and ``outline``, with TopVia1 and TopMetal1 drawn as in the base, where the chip's TopMetal2 grid lands.
+
+What the grade changes
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``core_clk`` is 6.666 ns with 0.200 ns of setup uncertainty (3%) and 0.05 ns for hold (``constraints/fce_150_func.sdc``).
+- The constants that the base derives from its period are derived again: the scan ports keep half a period in ``func`` (3.333 ns), and the crossing and reset bounds are one ``core_clk`` period (6.666 ns).
+- The grade is built by the base's stage scripts in ``build/fce_150`` with ``DESIGN=fce_150``. Its stage hashes hold ``GRADE_THREADS`` (4), and the base's floorplan is an order-only input, so no grade target rebuilds a stage of the base. ``make base-md5`` compares every stage database of ``build/fce`` with release 1.2's (R021).
+- The usable time per loop stage falls from about 5.7 to about 5.1 ns, the 6.666 ns period less the same uncertainty, derates, skew, clock-to-output and setup as the base's.
+
+Synthesis maps for area with ABC's delay target taken from the period, and at 6.666 ns it gives the base's netlist byte for byte (R023).
+The grade's floorplan, scan and grid databases therefore also equal the base's, and closure comes from placement, the clock tree and repair at the grade's period.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - figure
+   * - setup at slow, extracted, 5% OCV, both modes
+     - met at 6.666 ns
+   * - each loop stage at sign-off
+     - at least +0.2 ns, and S4 at least +0.6 ns, which the threshold compare of a later revision needs
+   * - the classes found short at 6.666 ns (below)
+     - at least +0.2 ns each
+   * - hold at fast and slow
+     - met, 0.05 ns uncertainty
+   * - power in the workload at the typical corner, workload clocked at 6.666 ns
+     - at most 37.5 mW (locked goal); R018's 33.08 mW scaled to 150 MHz is about 36.2 mW
+   * - cell area without macros
+     - within 3% of release 1.2's base (900,309 um2), so at most about 927,300 um2
+   * - utilization at the floorplan, on the grade's own floorplan
+     - at most 53%, since ``flow/check_targets.tcl`` passes 51% to 53%; the base has 51.88%
+   * - ``core_clk`` insertion at slow
+     - at most 2.0 ns, spread at most 0.35 ns, no balance loads
+
+The bench paces frames every 2,740 cycles, so at 6.666 ns the workload runs 54.7 kHz frames, and sign-off's power figure is for that rate.
+
+Classes at 6.666 ns
+~~~~~~~~~~~~~~~~~~~
+
+R022 timed release 1.2's base (R021) and release 1.1's (R016) under the grade's constraints, as static timing alone, and listed every class of path below +0.2 ns at slow (``scripts/class_slack.tcl``).
+At R021's layout every setup slack falls by 0.614 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - R021 at 7.299 ns
+     - R021 at 6.666 ns (endpoints under +0.2)
+     - R016 at 6.666 ns (endpoints under +0.2)
+   * - bank read capture (``u_banks.read_bank`` and the capture rows to ``u_banks.bank_read_data``)
+     - +0.532
+     - -0.082 (7)
+     - -0.148 (7)
+   * - ``meas_valid`` to the frame gate's enables
+     - +0.605
+     - -0.009 (2)
+     - +0.060 (2)
+   * - ``u_solver.step_first`` to the lane accumulators' gate enables
+     - +0.739
+     - +0.125 (8)
+     - -0.290 (8)
+   * - frame settings through the S4 shift to the lanes
+     - +0.688
+     - +0.074 (3)
+     - -0.095 (82)
+   * - loop S1, S2, S3, S4
+     - +2.284, +0.880, +1.346, +1.648
+     - +1.670, +0.266, +0.732, +1.034
+     - +1.611, +0.373, +0.661, +1.492
+
+The worst bank read path at R021 is wire, not logic: a ``nor2_2`` and three ``buf_1`` drive 0.2 to 0.24 pF each, with slews up to 1.5 ns.
+Repair at 7.299 ns left it, because it had slack, and repair at the grade's period resizes and buffers it.
+The two gate-enable classes and the frame settings move by up to 0.4 ns between layouts of the same netlist, so the grade is judged on its own layout.
+``make grade-classes`` holds each class and loop stage of the grade's final database to its floor (``scripts/grade_classes.py``).
+
 Verification
 ------------
 

@@ -229,5 +229,25 @@ Area is standard-cell area without fill, and overflow is the total of a scratch 
      - router 0, KLayout DRC pass without the extra rules (release), strict antenna deck 0 markers at each
      - 900,309, 903,076 and 900,309 without macros
      - ``r021_release.rst``
+   * - R022
+     - a0e0acd, static timing of R021's and R016's final databases
+     - timing analysis at 6.666 ns, no flow run
+     - -0.082 (R021), -0.290 (R016)
+     - -0.100, -2.819
+     - not run
+     - not run
+     - not run
+     - R021's and R016's
+     - ``r022_grade_sta.rst``
+   * - R023
+     - f325cc5 (``fce_150``, 4 threads)
+     - ``fce_150`` global route
+     - +0.042 (flow's estimate after repair)
+     - 0.000
+     - +0.070 at fast
+     - 0
+     - not run
+     - 895,256 at the clock tree
+     - ``r023_grade_placed.rst``
 
 The stream of the workload run is recorded in ``streams/``, with the second revision's workload at ``LEAVE_K`` = 10 beside it.
