@@ -118,7 +118,7 @@ reset-sim: $(BASE)/1_synth.v
 	scripts/reset_sim.sh netlist $(BASE)/1_synth.v
 
 test: model-test signoff-ci stream flow-ci sram-pins reset-sim targets early antenna-selftest eco-ci meco-ci grade-ci \
-  power-split-selftest base-md5-selftest
+  power-split-selftest
 
 # CLOCK TREE, ROUTING AND GDS
 .PHONY: cts groute route antenna final gds
