@@ -550,7 +550,7 @@ GRADE_SDC := $(call design,fce_150,["flow"]["sdc"])
 GRADE_ENV := DESIGN=fce_150 DESIGN_JSON=designs/fce_150.json SDC_FILES="$(GRADE_SDC)" NUM_THREADS=$(GRADE_THREADS)
 GRADE_OPENROAD := openroad -exit -no_init -threads $(GRADE_THREADS)
 .PHONY: grade-synth grade-floorplan grade-place grade-spares grade-repair grade-detail-place grade-cts grade-groute \
-  grade-route grade-antenna grade-final grade-gds grade-flow-ci
+  grade-route grade-route-eco grade-antenna grade-final grade-gds grade-flow-ci
 
 grade-synth: $(GRADE)/1_synth.v
 grade-floorplan: $(GRADE)/2_floorplan.odb
@@ -561,6 +561,7 @@ grade-detail-place: $(GRADE)/7_detail_place.odb
 grade-cts: $(GRADE)/8_cts.odb
 grade-groute: $(GRADE)/9_groute.odb
 grade-route: $(GRADE)/10_route.odb
+grade-route-eco: $(GRADE)/10_route_eco.odb
 grade-antenna: $(GRADE)/10_1_antenna.odb
 grade-final: $(GRADE)/final.odb
 grade-gds: $(GRADE)/final.gds
@@ -600,8 +601,12 @@ $(eval $(call grade_stage,groute,$(GRADE)/9_groute.odb,$(GRADE)/8_cts.odb,flow/g
   $(GRADE_ENV) $(GRADE_OPENROAD) flow/groute.tcl))
 $(eval $(call grade_stage,route,$(GRADE)/10_route.odb,$(GRADE)/9_groute.odb,flow/route.tcl flow/clock.tcl $(COMMON) $(GRADE_SDC),\
   $(GRADE_ENV) $(GRADE_OPENROAD) flow/route.tcl))
-$(eval $(call grade_stage,antenna,$(GRADE)/10_1_antenna.odb,$(GRADE)/10_route.odb,flow/antenna.tcl flow/clock.tcl flow/gds.py scripts/antenna_strict.sh $(COMMON) $(GRADE_SDC),\
-  $(GRADE_ENV) $(GRADE_OPENROAD) flow/antenna.tcl))
+# The grade repairs slew, capacitance and fanout on the extracted routed
+# layout before the strict antenna stage judges it.
+$(eval $(call grade_stage,route_eco,$(GRADE)/10_route_eco.odb,$(GRADE)/10_route.odb,flow/route_eco.tcl flow/extract.tcl flow/clock.tcl $(COMMON) $(GRADE_SDC),\
+  $(GRADE_ENV) $(GRADE_OPENROAD) flow/route_eco.tcl))
+$(eval $(call grade_stage,antenna,$(GRADE)/10_1_antenna.odb,$(GRADE)/10_route_eco.odb,flow/antenna.tcl flow/clock.tcl flow/gds.py scripts/antenna_strict.sh $(COMMON) $(GRADE_SDC),\
+  $(GRADE_ENV) ROUTED_ODB=$(GRADE)/10_route_eco.odb $(GRADE_OPENROAD) flow/antenna.tcl))
 $(eval $(call grade_stage,final,$(GRADE)/final.odb,$(GRADE)/10_1_antenna.odb,flow/final.tcl flow/picture.py $(COMMON) $(GRADE_SDC),\
   $(GRADE_ENV) $(GRADE_OPENROAD) flow/final.tcl))
 $(eval $(call grade_stage,gds,$(GRADE)/final.gds,$(GRADE)/final.odb,flow/gds.py,\

@@ -19,7 +19,11 @@ source $flow_dir/clock.tcl
 # to two rounds. A marker left after them stops the stage, as does a check
 # that does not run.
 set ::clock_tree_built 1
-open_checkpoint $build_dir/10_route.odb
+set routed_odb $build_dir/10_route.odb
+if { [info exists ::env(ROUTED_ODB)] } {
+  set routed_odb [file normalize $::env(ROUTED_ODB)]
+}
+open_checkpoint $routed_odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
