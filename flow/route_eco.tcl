@@ -6,9 +6,13 @@ source $flow_dir/clock.tcl
 # Repair at global routing works on estimated wires. A long net with one
 # load can extract about a quarter above that estimate: in the grade's first
 # routed trial a buf_1 drove 1.1 mm at 303.6 fF against its 300 fF limit
-# (run R024). Here the routed database is extracted, slew, capacitance and
-# fanout are repaired on the extracted values with a tenth of margin, and
-# only the changed cells' nets are routed again.
+# (run R024). Here the routed database is extracted, and each driver over
+# its slew or capacitance limit on the extracted values is sized up within
+# its family; only the changed cells move and only their nets are routed
+# again. repair_design is not used, because it works on wire-load models
+# once the parasitics come from a SPEF, and counts antenna diodes as fanout
+# (R025's first try put 16 buffers on nets that sign-off passes and lost
+# 1.7 ns of setup on the gate enables).
 set checkpoint $build_dir/10_route.odb
 exec env CHECKPOINT=$checkpoint SPEF_PREFIX=$build_dir/10_route NUM_THREADS=$threads \
   openroad -exit -no_init -threads $threads $flow_dir/extract.tcl >@ stdout 2>@ stderr
@@ -16,6 +20,7 @@ exec env CHECKPOINT=$checkpoint SPEF_PREFIX=$build_dir/10_route NUM_THREADS=$thr
 set ::clock_tree_built 1
 open_checkpoint $checkpoint
 set block [ord::get_db_block]
+set db [ord::get_db]
 set_false_path -hold -from [get_ports scan_en]
 foreach corner $corners {
   read_spef -corner $corner $build_dir/10_route_$corner.spef
@@ -26,24 +31,96 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # VIOLATIONS ON THE EXTRACTED LAYOUT
-report_to_file $report_dir/10_route_eco.before.rpt report_check_types -max_slew -max_capacitance -max_fanout -violators
-foreach inst [$block getInsts] {
-  set master_before([$inst getName]) [[$inst getMaster] getName]
-}
+set before_report $report_dir/10_route_eco.before.rpt
+report_to_file $before_report report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4
+set drivers {}
+set section ""
+foreach line [split [read [open $before_report]] "\n"] {
+  if { [regexp {^max (slew|capacitance|fanout)} $line -> section] } {
+    continue
+  }
+  if { ![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> pin] } {
+    continue
+  }
+  set inst_name [file dirname $pin]
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if { $inst eq "NULL" } {
+    error "no instance drives the violating pin $pin"
+  }
+  if { $section eq "fanout" } {
+    # Antenna diodes are no fanout to sign-off.
+    set loads 0
+    foreach iterm [[[$inst findITerm [file tail $pin]] getNet] getITerms] {
+      if { [$iterm isInputSignal] && ![string match sg13g2_antennanp* [[[$iterm getInst] getMaster] getName]] } {
+        incr loads
+      }
+    }
+    if { $loads > 8 } {
+      error "$pin drives $loads loads besides antenna diodes, more than 8"
+    }
+    continue
+  }
 
-# REPAIR
-global_route -start_incremental
-repair_design -cap_margin 10 -slew_margin 10
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName] } {
-    lappend changed $inst
+  # A slew is reported at the load, and its net's driver is sized.
+  set iterm [$inst findITerm [file tail $pin]]
+  if { [$iterm isInputSignal] } {
+    set inst NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if { [$other isOutputSignal] } {
+        set inst [$other getInst]
+      }
+    }
+    if { $inst eq "NULL" } {
+      error "the net of $pin has no driver among the cells"
+    }
+  }
+  if { $inst ni $drivers } {
+    lappend drivers $inst
   }
 }
 
+# SIZING
+global_route -start_incremental
+set changed {}
+foreach inst $drivers {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> family drive] } {
+    error "[$inst getName] is a $master, which has no larger drive"
+  }
+  set larger {}
+  foreach lib [$db getLibs] {
+    foreach candidate [$lib getMasters] {
+      if { [regexp "^${family}_(\\d+)\$" [$candidate getName] -> size] && $size > $drive } {
+        lappend larger [list $size [$candidate getName]]
+      }
+    }
+  }
+  if { $larger eq {} } {
+    error "[$inst getName] is a $master, which has no larger drive"
+  }
+  set choice [lindex [lsort -integer -index 0 $larger] 0 1]
+  set master_before([$inst getName]) $master
+  replace_cell [$inst getName] $choice
+  lappend changed $inst
+}
+
+set channel [open $report_dir/10_route_eco.rpt w]
+puts $channel "cells resized: [llength $changed]"
+foreach inst $changed {
+  puts $channel [format "  %-40s %-24s %s" [$inst getName] $master_before([$inst getName]) [[$inst getMaster] getName]]
+}
+close $channel
+if { $changed eq {} } {
+  puts [read [open $report_dir/10_route_eco.rpt]]
+  write_db $build_dir/10_route_eco.odb
+  return
+}
+
 # LEGALIZATION
-# Only the new and resized cells move.
+# Only the resized cells move.
 set held {}
 foreach inst [$block getInsts] {
   if { $inst ni $changed && [$inst getPlacementStatus] eq "PLACED" } {
@@ -59,7 +136,7 @@ global_connect
 check_placement -verbose
 
 # ROUTING
-# The changed cells' nets are routed again, and with them the 16 wide clock
+# The resized cells' nets are routed again, and with them the 16 wide clock
 # nets, which the detailed router leaves open when it keeps their wires in a
 # new session (R014).
 set nets {}
@@ -101,14 +178,8 @@ foreach line [split $text "\n"] {
 }
 set antenna_nets [check_antennas]
 
-set channel [open $report_dir/10_route_eco.rpt w]
-puts $channel "cells added or resized: [llength $changed]"
-foreach inst $changed {
-  set name [$inst getName]
-  set was [expr { [info exists master_before($name)] ? $master_before($name) : "new" }]
-  puts $channel [format "  %-40s %-24s %s" $name $was [[$inst getMaster] getName]]
-}
-puts $channel "nets routed again: [llength $nets] (the changed cells' and the 16 wide clock nets)"
+set channel [open $report_dir/10_route_eco.rpt a]
+puts $channel "nets routed again: [llength $nets] (the resized cells' and the 16 wide clock nets)"
 puts $channel "router violations: $violations, antenna nets: $antenna_nets after $rounds rounds of repair"
 close $channel
 puts [read [open $report_dir/10_route_eco.rpt]]
