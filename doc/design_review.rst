@@ -6,6 +6,7 @@ Each finding below has the case that fails, its severity, the fix now in ``plan.
 Rows DR1 to DR13 come from the first reading, and rows R1 to R6 from a second one.
 Rows E1 to E3 come from a reading of the second revision's change (``eco/fce_eco/rtl.patch`` and the plan's section Second revision) against the requirements and the plan, by a reader who had no part in the change.
 Rows M1 to M3 come from a reading of release 1.2's plan (the plan's sections Spare cells and Third revision) against the project as it stood at release 1.1.
+Rows G1 to G5 come from a reading of release 1.3's plan (the plan's section 150 MHz grade) against the project as released in 1.2; no timing was run for that reading.
 A cover marked *planned* is not built yet.
 
 .. list-table::
@@ -142,8 +143,35 @@ A cover marked *planned* is not built yet.
      - serious
      - The stitcher counts every spare flop as a flop with a live reset, and the ECO stage never splices a flop directly ahead of a guarded register or next to a spare flop.
      - ``make sram-pins-final`` at all three levels (R018, R019), and ``make sram-pins-spare-reset`` on a copy of the base's netlist with every spare flop's reset on the core reset (R018; its self-test fails a copy with a live-reset spare ahead of an SRAM-pin register)
+   * - G1
+     - The plan's starting table came from R021's worst three paths a mode, so a class at or above +0.606 ns there was missing. R016's worst path, ``u_solver.step_first[4]_reg`` to a lane accumulator's gate enable (+0.324 ns), would be -0.29 ns at 6.666 ns, and the grade's own placement can put it anywhere in that range. A later gate clock, the lever planned for ``meas_valid``, would delay the accumulator flops, which feed S2.
+     - serious
+     - The first step times R021's and R016's final databases at 6.666 ns and lists every class below +0.2 ns with its endpoint count. The solver's gate enables get their own lever (``step_first`` cloned a slice, gate copies beside their leaves), never a later accumulator clock, held in reserve until the grade's own layout shows the class short.
+     - R022's class tables (``runs/r022_grade_sta.rst``); ``make grade-classes`` on the grade's final database, which holds the class at +0.2 ns: +0.435 ns in R025 with no lever used, and the grade's worst-path tables in R024 and R025; *planned*: the same in the release run
+   * - G2
+     - ``u_gate_frame`` clocks the frame settings that launch through the S4 shift to the lanes, about 950 um, the worst path of R007 (-0.26 ns at the grade). Delaying the gate copies' clock delays these flops too, and pushing their leaves late fails ``make spare-sinks``.
+     - serious
+     - Time is won above the gate: each copy drives its flops directly and sits near them. Frame settings to the lanes is a class of its own under the 0.2 ns floor, and takes ``fce_eco``'s two-cycle exception with its assertion, bound into the grade's bench, only if the physical attempts miss.
+     - ``make grade-classes`` (R025: ``meas_valid`` to the frame gate +0.998 ns, frame settings through S4 +0.782 ns, with no gate moved and no exception) and ``make spare-sinks`` at ``fce_150`` (R025: 4 leaves of ``u_gate_solver`` and 7 of ``u_gate_frame`` take four more flops each); *planned*: the same in the release run
+   * - G3
+     - The path is ``u_banks.read_bank[7]_reg`` to ``u_banks.bank_read_data[23]_reg`` (-0.08 ns at the grade). ``bank_read_data`` is one 64-bit register behind a select over capture rows on both macro edges, about 3 mm apart. The plan placed capture registers at their macros, which they already are, so the lever changed nothing.
+     - serious
+     - Clone ``read_bank`` a macro row, and judge the data paths from the capture rows as part of the class. If the select paths still miss, they take two cycles for setup and one for hold, since ``read_bank`` follows ``BANK_ADDR``, which only a port request changes, with the proof beside the exception and an assertion bound into the grade's bench.
+     - ``make grade-classes`` (R025: +0.903 ns on the grade's own placement and repair, with no clone and no exception, so no assertion is bound into the grade's bench); R022 shows the class's worst path at R021 as weak drivers on long wires, which repair at 7.299 ns left because it had slack
+   * - G4
+     - The area budget was written against release 1.1's cell area (880,886 um2). Release 1.2's base with the islands has 900,309 um2, and ``flow/check_targets.tcl`` passes floorplan utilization only from 51% to 53%, so the grade's netlist can grow about 30,500 um2 before it fails.
+     - serious
+     - The budget is within 3% of 900,309 um2 (about 927,300 um2), and utilization at the floorplan at most 53%, checked at the grade's first synthesis on its own floorplan.
+     - ``make grade-targets`` on the grade's placed database (R023: 51.88% on its own floorplan, whose database equals the base's) and ``make targets-final`` at ``fce_150``, which reads the grade's floorplan (R025: pass); sign-off's cell area 902,550 um2 (R025)
+   * - G5
+     - Every stage hash holds ``NUM_THREADS``, and the grade reads the base's floorplan, final database and spare report. A grade target called with the grade's thread count would rewrite a base hash and rebuild ``build/fce`` at that count, as happened in R010 and R019.
+     - serious
+     - The grade's hashes hold ``GRADE_THREADS``, the base's floorplan is an order-only input of the grade's floorplan stage, the grade's checks read the grade's own files, and ``make base-md5`` compares every stage database of ``build/fce`` with R021's.
+     - ``make base-md5`` (R023 and R025: the base rebuilt after its floorplan, placement and strict antenna scripts changed has R021's md5 at every stage); ``flow/hash.sh`` stops make where a stage would be rebuilt only for another thread count; *planned*: the md5 table of ``build/fce`` in the release run
 
 The reading also found these lesser points, which changed the plan: a read-to-clear ``late`` would be lost when a cfg reset cut a read that the core had executed, so the flag is cleared by writing 1; with ``est_ready`` high every frame takes 1,505 cycles, so ``late`` reports backpressure only and its cases hold ``est_ready`` low; islands are about 280 um2 and the change needs about 17 cells near ``u_regs``; the free-running spare flops cost about 0.5 to 1 mW against the power goal; and two islands near ``u_port_cfg`` hold ``cfg_clk`` flops.
 
 The reading of the second revision also worked these cases without finding a fault: the compare against the rule for every 40-bit sum, ``UPDATE_SHIFT`` and ``LEAVE_K`` from 0 to 15 and every old value (a SAT proof, ``LEAVE_K`` = 0 equal to the base), hold on the new flops (the like path from ``SOLVER_CTRL`` to its copy has +0.157 ns at fast in R006), the frame-start copy on the same gate and edge as the other fields, reset of both new registers by the core reset, the eight flops in chains 0 to 6 (six chains of 861 and one of 860), read-back in both revisions, and the 200-cell allowance (about 15 output gates, 4 read-back bits and 30 ``old_term`` inputs change, and about 105 compare cells and 8 flops are added).
 
+
+The reading of release 1.3's plan also found these lesser points, which changed the plan: the claimed room for a later ECO on the grade needs about 0.6 ns on S4 for the threshold compare, so S4 keeps 0.6 ns; ``make targets-final`` and the spare report read the base's floorplan and ``reports/spares.txt``, and at the grade they read the grade's own; the bench paces frames every 2,740 cycles, so at 6.666 ns the workload runs 54.7 kHz frames, which the integration notes state beside the grade's power; and the constants that the SDC and the sign-off configuration derive from 7.299 ns (the scan ports' budget in ``func``, the crossing and reset bounds) are derived again for 6.666 ns. Memory for two flows side by side in 48 GiB was not checked in the reading.

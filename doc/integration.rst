@@ -86,6 +86,26 @@ The registers of ``core_clk`` lie 1.590 to 1.876 ns from the port at slow (0.737
 Each mode's SDC view (``fce_func.sdc``, ``fce_shift.sdc``) ends with the mean arrival of both clocks at slow as a comment, and its port delays count from the register nearest that mean through ``-reference_pin``; the Liberty views carry the insertion delay in their arcs.
 The later revisions keep the clock tree of the base, so the figures hold for all three (R018: the ECO adds its eight flops on existing leaves and no tree cell; the metal-only revision changes no cell).
 
+The 150 MHz grade ``fce_150`` has a clock tree of the same construction, built on its own placement, so its arrivals differ from the base's (sign-off, run R025):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``core_clk``
+     - 1.787 ns
+     - 1.173 ns
+     - 0.822 ns
+   * - ``cfg_clk``
+     - 0.482 ns
+     - 0.305 ns
+     - 0.208 ns
+
+A chip that takes the grade balances its clock tree to these figures, and the grade's SDC views carry its slow figures.
+
 Timing budgets at the boundary
 ------------------------------
 
@@ -188,18 +208,20 @@ The SRAM macros are counted with their own drawn layers.
 Revisions
 ---------
 
-Three revisions ship, ``fce``, ``fce_eco`` and ``fce_meco``.
-They have the same ports, pins, pin order, outline, clock tree, macros and power grid, so the pin orders above and the chip's grid serve all three.
+Three revisions ship, ``fce``, ``fce_eco`` and ``fce_meco``, and the base ships in two speed grades, ``fce`` at 137 MHz and ``fce_150`` at 150 MHz.
+They have the same ports, pins, pin order, outline, macros and power grid, so the pin orders above and the chip's grid serve all four; the three revisions also share the base's clock tree.
 
 - ``fce_eco`` differs only in ``SOLVER_CTRL[11:8]``, which reads 0 in ``fce`` and is the ``LEAVE_K`` field in ``fce_eco`` (``interface.rst``). With ``LEAVE_K`` at its reset value of 0 it gives the same estimate stream as ``fce``, cycle for cycle. Inside the block it has eight more flops in the register block, a threshold compare beside the solver's shifter, and a two-cycle setup exception from the frame-start copy of ``SOLVER_CTRL`` to the lanes in its functional constraints. It is an ECO with new cells, so it needs a full mask set.
 - ``fce_meco`` differs only in ``STATUS[4]``, the sticky ``late`` flag, and in completing a write to ``STATUS`` without ``reg_err`` (``interface.rst``). Its estimate stream is ``fce``'s, cycle for cycle, and its constraints are ``fce``'s. It is made from the base's spare cells by metal and via changes alone: it shares every base layer of ``fce`` (wells, diffusion, poly, contacts and the cells' own shapes, fill included), and Metal5, TopVia1 and TopMetal1, so a wafer of ``fce`` held before Metal1 can be finished as ``fce_meco`` with new masks for Metal1 to Metal4 and Via1 to Via4 only.
+
+- ``fce_150`` is the base's RTL and function, closed at 6.666 ns. Its ports, pins, pin order, outline, TopVia1 and TopMetal1 are the base's (sign-off's ``[frozen]`` at ``fce_150``), so it drops into the base's slot, and the neighbours' budgets in ns (measurement 2.9, estimate 3.3, register port 10, scan 8 in shift) and pin orders are the base's. Its cells are placed and routed anew, so it needs a full mask set, and its clock arrivals are those given above. Its latency is 1,505 cycles and its estimate stream is ``fce``'s cycle for cycle. The bench paces frames every 2,740 cycles, which at 6.666 ns is 54.7 kHz, and the grade's 35.94 mW in the workload (R025, typical corner, against the locked 37.5 mW) is for that rate; ``fce`` takes 33.08 mW at 50.0 kHz (R021).
 
 The base holds 63 spare-cell islands of 20 cells (``plan.rst``, Spare cells), which later fixes of the same kind can use.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the base into ``build/fce/views``, and ``make views REVISION=fce_eco`` and ``REVISION=fce_meco`` those of the later revisions into ``build/fce_eco/views`` and ``build/fce_meco/views``:
+``make views`` writes the views of the base into ``build/fce/views``, and ``make views REVISION=fce_eco``, ``REVISION=fce_meco`` and ``REVISION=fce_150`` those of the later revisions and the grade into ``build/fce_eco/views``, ``build/fce_meco/views`` and ``build/fce_150/views``:
 
 - ``fce.gds`` and an abstract ``fce.lef``;
 - ``fce_slow.lib`` and ``fce_fast.lib``, each written in a session of its own corner from the functional constraints without the port driving cell;

@@ -951,9 +951,22 @@ At R021's layout every setup slack falls by 0.614 ns.
      - +1.611, +0.373, +0.661, +1.492
 
 The worst bank read path at R021 is wire, not logic: a ``nor2_2`` and three ``buf_1`` drive 0.2 to 0.24 pF each, with slews up to 1.5 ns.
-Repair at 7.299 ns left it, because it had slack, and repair at the grade's period resizes and buffers it.
+Repair at 7.299 ns left it, because it had slack, and the grade's own placement and repair aim at 6.666 ns.
 The two gate-enable classes and the frame settings move by up to 0.4 ns between layouts of the same netlist, so the grade is judged on its own layout.
 ``make grade-classes`` holds each class and loop stage of the grade's final database to its floor (``scripts/grade_classes.py``).
+
+Closure
+~~~~~~~
+
+The plan held levers in reserve for each class: ``read_bank`` cloned a macro row and, failing that, a two-cycle select path with its proof and an assertion; the frame gate's copies moved down the tree beside their flops; ``step_first`` cloned a slice; and ``fce_eco``'s two-cycle exception on the frame settings with its assertion.
+None was needed.
+The base's flow run at the grade's period closed every class on the grade's own layout (R024): with timing-driven placement and repair aiming at 6.666 ns, the classes came out 0.26 to 1.0 ns better than on R021's layout at the same period, and the long bank read wires are buffered on other cells and routes than in R021.
+The grade therefore has no timing exception beyond the base's, and its functional constraints differ from the base's only in the period and the constants derived from it.
+
+The first routed grade missed one limit: a ``buf_1`` that placement's repair put on a 1.1 mm net with one load extracted at 303.6 fF against 300 fF at slow, where repair at global routing had estimated it below its 20% margin.
+The grade's flow therefore has one stage more than the base's, a scripted ECO on the routed database before the strict antenna stage (``flow/route_eco.tcl``).
+It extracts the routed layout, sizes up within its family each driver over its slew or capacitance limit, moves only the resized cells, and routes their nets again with the wide clock nets.
+It fails on a fanout over 8 that antenna diodes do not explain, since sign-off counts no diode as fanout.
 
 Verification
 ------------

@@ -249,5 +249,25 @@ Area is standard-cell area without fill, and overflow is the total of a scratch 
      - not run
      - 895,256 at the clock tree
      - ``r023_grade_placed.rst``
+   * - R024
+     - 59c4838 (``fce_150``, 4 threads)
+     - ``fce_150`` routed, GDS, whole sign-off run: every check but electrical (one pin at 303.6 of 300 fF)
+     - +0.322
+     - 0.000
+     - +0.035
+     - 0
+     - router 0, KLayout DRC pass with the extra rules, strict antenna deck 0 markers
+     - 902,548 without macros
+     - ``r024_grade_routed.rst``
+   * - R025
+     - ac48650 (``fce_150``, 4 threads), with the routed ECO stage
+     - ``fce_150`` SIGNOFF PASS (``--record``), every own check passes
+     - +0.332
+     - 0.000
+     - +0.052
+     - 0
+     - router 0, KLayout DRC pass with the extra rules, strict antenna deck 0 markers
+     - 902,550 without macros
+     - ``r025_grade_signoff.rst``
 
 The stream of the workload run is recorded in ``streams/``, with the second revision's workload at ``LEAVE_K`` = 10 beside it.

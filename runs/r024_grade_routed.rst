@@ -144,7 +144,7 @@ The routed database before the antenna stage, extracted as ``flow/final.tcl`` do
      - +1.613, +0.399, +0.753, +1.145
      - +0.2, +0.2, +0.2, +0.6
 
-Every class of R022 is above its floor on the grade's own layout, without any of the plan's levers: repair at the grade's period sized the weak drivers of the bank read paths and of the gate enables, which repair at 7.299 ns had left because they had slack.
+Every class of R022 is above its floor on the grade's own layout, without any of the plan's levers: with placement and repair aiming at 6.666 ns, the classes came out 0.26 to 1.0 ns better than R021's layout at the same period. The worst bank read path now runs from ``read_bank[7]`` to ``bank_read_data[56]`` through other buffers and routes, with the same two-level select logic.
 No register was cloned, no clock gate moved and no exception added.
 The frame and lane gate enables and the frame settings each moved by 0.3 to 1.0 ns against R021 at the same period.
 

@@ -13,6 +13,20 @@ fce,setup_slack_ns,0.531517
 fce,synth_cells,91246
 fce,timed_endpoints,27433
 fce,wire_length_um,3.38962e+06
+fce_150,bench_latency_cycles,1505
+fce_150,cell_area_um2,902550
+fce_150,core_area_um2,2.72417e+06
+fce_150,die_area_um2,2.81676e+06
+fce_150,excepted_endpoints,2914
+fce_150,exceptions,20
+fce_150,hold_slack_ns,0.051916
+fce_150,max_delays_ns,46.666
+fce_150,period_ns,6.666
+fce_150,power_mw,35.9425
+fce_150,setup_slack_ns,0.332101
+fce_150,synth_cells,91246
+fce_150,timed_endpoints,27433
+fce_150,wire_length_um,3.39644e+06
 fce_eco,bench_latency_cycles,1505
 fce_eco,cell_area_um2,903076
 fce_eco,core_area_um2,2.72417e+06
