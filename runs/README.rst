@@ -269,5 +269,15 @@ Area is standard-cell area without fill, and overflow is the total of a scratch 
      - router 0, KLayout DRC pass with the extra rules, strict antenna deck 0 markers
      - 902,550 without macros
      - ``r025_grade_signoff.rst``
+   * - R026
+     - 2982082, clean clone, ``make signoff``, stopped in the base's own checks
+     - ``fce`` and ``fce_150`` to the GDS with the md5 of R021's and R025's databases; ``fce`` SIGNOFF PASS
+     - as R021 and R025
+     - 0.000
+     - as R021 and R025
+     - 0
+     - not run
+     - as R021 and R025
+     - ``r026_four_levels_partial.rst``
 
 The stream of the workload run is recorded in ``streams/``, with the second revision's workload at ``LEAVE_K`` = 10 beside it.
