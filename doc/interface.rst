@@ -176,6 +176,7 @@ Estimate stream
 A word moves on a rising ``core_clk`` edge at which ``est_valid`` and ``est_ready`` are both high.
 Once ``est_valid`` is high, it and ``est_data`` and ``est_last`` stay unchanged until the word moves, except through a core reset.
 A good frame gives exactly 53 words in the order of ``plan.rst``, with ``est_last`` on the 53rd.
+``est_ready`` matters only while ``est_valid`` is high: held low while no word is offered, it delays nothing.
 ``est_ready`` may stay low for any time: the block then holds its words, its work stops where the stream needs it, and ``meas_ready`` stays low until the last word moves.
 With ``est_ready`` high, the last word moves at most 1,600 core cycles after the 64th sample is taken.
 
@@ -190,6 +191,7 @@ The port is a four-phase handshake on ``cfg_clk``.
 #. The block drops ``reg_ack``, and the host may then start the next request.
 
 ``reg_ack`` rises at most 12 ``cfg_clk`` cycles after ``reg_req`` rises, with both clocks at their functional frequencies, whatever the core is doing, and also while the core is in reset.
+For a request that is already high when the cfg side leaves reset, the 12 cycles count from the edge at which it leaves reset, and the request is answered with ``reg_err``.
 ``reg_ack`` falls at most 2 ``cfg_clk`` cycles after ``reg_req`` falls.
 A write returns ``reg_rdata`` = 0, and a request answered with ``reg_err`` returns ``reg_rdata`` = 0.
 ``reg_err`` and ``reg_rdata`` return to 0 when ``reg_ack`` falls.
@@ -264,7 +266,7 @@ Every register is in the core domain and is cleared by a core reset.
    * - phase
      - 0 idle, 1 intake, 2 right-hand side, 3 solve, 4 output
    * - busy
-     - phase is not idle: a frame that started enabled is in progress
+     - phase is not idle: a frame that started enabled is in progress. After an early or missing last, phase and busy return to 0 at the fifth ``core_clk`` edge after the edge that takes the word that ends the frame, unless an enabled frame has started by then; a bank access that acts before that edge gets ``reg_err``, as the ``STATUS`` it would read shows
    * - frames
      - estimates whose last word has moved, modulo 256
    * - framing errors
@@ -273,6 +275,8 @@ Every register is in the core domain and is cleared by a core reset.
      - good frames discarded because they started with enable clear, modulo 256
    * - late (``fce_meco``)
      - sticky: set when ``LATENCY`` is loaded with a figure above 1,600, and held until a write to ``STATUS`` with bit 4 set or a core reset clears it
+
+Phase 1 (an enabled frame's first word), phase 2 (a good frame's 64th word) and the frames, framing errors and discarded counts change at the ``core_clk`` edge after the edge that takes the word or moves ``est_last``; phase returns to 0 at the edge that moves ``est_last``.
 
 The word number in ``BANK_ADDR`` wraps from 255 to 0 and never changes the bank.
 The parameter bank is 32 bits wide: a commit writes ``BANK_WDATA_LO`` and ignores the high half, and its high half reads as 0.
@@ -331,7 +335,7 @@ Where requests meet
    * - ``fce_meco``: cfg reset while a write to ``STATUS`` is open
      - late may or may not be cleared, as for any write cut by a cfg reset; a late frame after the reset sets it again
    * - core reset while a request is open
-     - ``reg_err``; the request may have taken effect. ``BANK_ADDR`` is 0 after the reset, so a bank sequence restarts with a write of ``BANK_ADDR``.
+     - ``reg_err``; the request may have taken effect before the reset, never after it. ``BANK_ADDR`` is 0 after the reset, so a bank sequence restarts with a write of ``BANK_ADDR``.
    * - request raised while the core is in reset
      - ``reg_err``, no effect
    * - cfg reset while a request is open

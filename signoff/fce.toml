@@ -74,12 +74,12 @@ reason = "core-up level, which shows the core's reset state, taken into cfg_clk 
 [[crossing]]
 scheme = "qualified"
 from = ["u_port_cfg.req_write_reg", "u_port_cfg.req_addr[*]_reg", "u_port_cfg.req_wdata[*]_reg"]
-reason = "request payload, loaded before the request level rises and held until the acknowledge is seen, so the core takes it only after its synchronized request"
+reason = "request payload, loaded at the cfg_clk edge that raises the request level and held until the acknowledge is seen; the one-period max delay lets it settle before the two-flop synchronizer passes the level, so the core takes it only after its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.resp_err_reg", "u_regs.resp_rdata[*]_reg"]
-reason = "response, loaded before the acknowledge level rises and held until the request falls, so the cfg side takes it only after its synchronized acknowledge"
+reason = "response, loaded at the core_clk edge that raises the acknowledge level and held until the request falls; the one-period max delay lets it settle before the two-flop synchronizer passes the level, so the cfg side takes it only after its synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
