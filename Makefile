@@ -491,6 +491,25 @@ meco-late-plant-selftest: meco-src
 	  || { echo "meco-late-plant-selftest: the check did not fail the plant that changes nothing"; exit 1; }
 	@echo "meco-late-plant-selftest: the check failed the plant that changes nothing, as it must"
 
+# PLANTED CHANGE TO THE FRAME SETTINGS
+# The second revision's assertion on the frame-start copy must stop a func run
+# of a copy in which the frame gate also opens on a SOLVER_CTRL write.
+.PHONY: eco-settings-plant eco-settings-plant-selftest
+
+eco-settings-plant: eco-src
+	python3 scripts/eco_settings_plant.py --jobs $(NUM_THREADS)
+
+# The check must fail a plant that changes nothing.
+eco-settings-plant-selftest: eco-src
+	@mkdir -p build/checks/fce_eco/settings_plant_bad
+	@python3 scripts/eco_settings_plant.py --jobs $(NUM_THREADS) --harmless \
+	  --out build/checks/fce_eco/settings_plant_bad > build/checks/fce_eco/settings_plant_bad/verdict.txt 2>&1 || true
+	@cat build/checks/fce_eco/settings_plant_bad/verdict.txt
+	@grep -q "^MISSED gate_opens_on_no_write" build/checks/fce_eco/settings_plant_bad/verdict.txt \
+	  && grep -q "^SETTINGS PLANT FAIL" build/checks/fce_eco/settings_plant_bad/verdict.txt \
+	  || { echo "eco-settings-plant-selftest: the check did not fail the plant that changes nothing"; exit 1; }
+	@echo "eco-settings-plant-selftest: the check failed the plant that changes nothing, as it must"
+
 # SECOND REVISION: ECO
 # The patch is copied into the base's final database, placed, repaired,
 # routed incrementally and filled; the stage writes the GDS too.

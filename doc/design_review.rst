@@ -122,7 +122,7 @@ A cover marked *planned* is not built yet.
      - The compare and the forced zero add about 0.8 ns from ``UPDATE_SHIFT`` and the new ``LEAVE_K`` copy to the lanes (an unplaced synthesis of S4 gave 2.37 ns against 1.57 ns), on a path that has +0.357 ns at slow in R006, and about 0.6 ns from ``acc_q``, which has 1.8 ns.
      - serious
      - The second revision's functional constraints give the paths from the frame-start copy (``UPDATE_SHIFT`` and ``LEAVE_K``) to the lanes' current and operand registers two cycles for setup, because the copy changes only at a frame's first word and never during a solve.
-     - an assertion in the second revision's RTL, checked in every bench run, that the copy never changes at the edge before a current write or bypass; sign-off slack and exceptions checks at ``fce_eco``
+     - an assertion in the second revision's RTL, checked in every bench run in ``func``, that the copy never changes at the edge before a current write or bypass, seen to fail on a copy planted to change during a solve (``make eco-settings-plant``) and silent through the ``shift`` run; sign-off slack and exceptions checks at ``fce_eco``
    * - E3
      - The second revision's testbench was the base's, so ``+test=settings`` fails on the read-back of ``SOLVER_CTRL[11:8]`` and no run uses ``LEAVE_K`` above 0.
      - moderate

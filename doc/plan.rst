@@ -804,6 +804,8 @@ The compare adds about 0.6 ns to S4 from ``acc_q``, which has 1.8 ns of setup sl
 From the frame settings it adds about 0.8 ns to a path that has 0.36 ns, since ``UPDATE_SHIFT`` and ``LEAVE_K`` are copied in the register block, about 950 um west of the solver.
 These registers change only when a frame's first word is taken, and ``meas_ready`` stays low from a good frame's last word until its estimate has left, so no copy changes during a solve.
 The second revision's functional constraints therefore give the paths from the frame-start copy to the lanes' current and operand registers two cycles for setup, and an assertion in the second revision's RTL (``fce.sv``), checked in every bench run, requires that the copy never changes at the edge before a cycle in which the solver writes a current or selects its bypass. A core reset clears the copy and the currents together, so the cycle after one is exempt.
+The exception holds in ``func`` only, and the shift constraints time these paths in one 40 ns cycle.
+In shift every clock gate's test enable is open and the copy loads at every edge, so the assertion is not evaluated while ``scan_mode`` or ``scan_en`` is high, nor at the first edge after shift.
 
 The register block holds ``LEAVE_K`` in four flops beside the other ``SOLVER_CTRL`` fields on the gate ``u_gate_solver``, and its frame-start copy in four flops on ``u_gate_frame``.
 These eight flops go on the free sinks that the base's clock tree kept on those gates' leaves, and into the existing scan chains.

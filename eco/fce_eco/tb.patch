@@ -1,5 +1,5 @@
 diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
-index 28afc7f..6cb76e9 100644
+index 28afc7f..804968d 100644
 --- a/tb/fce_tb.sv
 +++ b/tb/fce_tb.sv
 @@ -17,6 +17,8 @@ module fce_tb;
@@ -11,7 +11,28 @@ index 28afc7f..6cb76e9 100644
  
    // REGISTER MAP
    localparam logic [7:0] R_CTRL      = 8'h00;
-@@ -151,13 +153,18 @@ module fce_tb;
+@@ -86,6 +88,8 @@ module fce_tb;
+   // RUN STATE
+   real   core_period = 7.299;
+   real   core_half   = 3.6495;
++  real   core_period_func = 7.299;
++  real   cfg_half    = CFG_PERIOD / 2.0;
+   string test_name   = "";
+   int    seed        = 1;
+   int    errors      = 0;
+@@ -123,6 +127,11 @@ module fce_tb;
+       stop_request = 1'b1;
+   endfunction
+ 
++  // The monitors judge func alone. In shift the block promises only that its SRAMs stay idle.
++  function automatic bit func_mode();
++    return scan_mode === 1'b0 && scan_en === 1'b0;
++  endfunction
++
+   // RANDOM STREAMS
+   // Own xorshift generator, independent of how $urandom is seeded.
+   logic [63:0] random_state [0:3];
+@@ -151,13 +160,18 @@ module fce_tb;
    // CASE DATA
    localparam logic [63:0] SENTINEL = 64'hDEAD_BEEF_0BAD_F00D;
    logic [63:0] case_banks    [0:1791];
@@ -34,7 +55,7 @@ index 28afc7f..6cb76e9 100644
    task automatic read_case_file(input string path, output bit ok);
      int fd;
      fd = $fopen(path, "r");
-@@ -178,8 +185,7 @@ module fce_tb;
+@@ -178,8 +192,7 @@ module fce_tb;
      foreach (case_samples[i]) case_samples[i] = SENTINEL;
      foreach (case_expected[i]) case_expected[i] = SENTINEL;
      foreach (case_rhs[i]) case_rhs[i] = SENTINEL;
@@ -44,7 +65,7 @@ index 28afc7f..6cb76e9 100644
      all_ok = 1'b1;
      read_case_file({dir, "banks.hex"}, ok);
      all_ok &= ok;
-@@ -202,8 +208,15 @@ module fce_tb;
+@@ -202,8 +215,15 @@ module fce_tb;
      end
  
      case_frames = int'(case_config[1]);
@@ -62,7 +83,7 @@ index 28afc7f..6cb76e9 100644
        stop_request = 1'b1;
        return;
      end
-@@ -256,6 +269,7 @@ module fce_tb;
+@@ -256,6 +276,7 @@ module fce_tb;
      int     update_shift;
      int     rhs_shift;
      int     moment_shift;
@@ -70,7 +91,7 @@ index 28afc7f..6cb76e9 100644
      longint y [0:63];
      longint rhs [0:47];
      longint moment [0:4];
-@@ -267,6 +281,7 @@ module fce_tb;
+@@ -267,6 +288,7 @@ module fce_tb;
      update_shift = int'(settings[3:0]);
      rhs_shift = int'(settings[7:4]);
      moment_shift = int'(settings[15:12]);
@@ -78,7 +99,7 @@ index 28afc7f..6cb76e9 100644
  
      // samples and right-hand side
      for (int j = 0; j < sensors; j++) begin
-@@ -289,7 +304,9 @@ module fce_tb;
+@@ -289,7 +311,9 @@ module fce_tb;
            sum += coef_a(i, j) * longint'(reference_x[j]);
          acc = rhs[i] - sum + (longint'(reference_x[i]) <<< update_shift);
          proposed = acc >>> update_shift;
@@ -89,7 +110,7 @@ index 28afc7f..6cb76e9 100644
        end
      end
  
-@@ -323,7 +340,7 @@ module fce_tb;
+@@ -323,7 +347,7 @@ module fce_tb;
      for (int k = 0; k < case_frames; k++) begin
        for (int j = 0; j < sensors; j++)
          reference_samples[j] = case_samples[64 * k + j][15:0];
@@ -98,7 +119,78 @@ index 28afc7f..6cb76e9 100644
        for (int w = 0; w < words_per_estimate; w++)
          if (reference_words[w] != case_expected[53 * k + w][31:0]) begin
            bad++;
-@@ -970,6 +987,8 @@ module fce_tb;
+@@ -664,6 +688,21 @@ module fce_tb;
+       complete_estimate();
+   endfunction
+ 
++  // SHIFT MONITOR
++  bit shift_ports = 1'b0;             // the shift part drives the ports in place of the drivers
++  int shift_edges = 0;                // core_clk edges with scan_en high
++  int shift_taken = 0;
++  int shift_first_take = 0;
++
++  function automatic void shift_sample();
++    shift_edges++;
++    if (shift_ports && meas_valid && meas_ready === 1'b1) begin
++      shift_taken++;
++      if (shift_taken == 1)
++        shift_first_take = shift_edges;
++    end
++  endfunction
++
+   // CORE SIDE MONITOR
+   longint core_cycle = 0;        // rising edges since core_rst_n was released, counting the one ahead
+   longint core_ticks = 0;
+@@ -689,7 +728,9 @@ module fce_tb;
+     bit ready_expected;
+     core_ticks++;
+     abort_recent = abort_recent << 1;
+-    if (!bench_live)
++    if (bench_live && scan_en === 1'b1)
++      shift_sample();
++    if (!bench_live || !func_mode())
+       return;
+     if (request_open) begin
+       request_phase_mask |= model_phase_mask();
+@@ -779,6 +820,7 @@ module fce_tb;
+     if ($value$plusargs("period_ns=%f", period))
+       core_period = period;
+     core_half = core_period / 2.0;
++    core_period_func = core_period;
+     #(CORE_PHASE);
+     forever begin
+       core_clk = 1'b1;
+@@ -796,9 +838,9 @@ module fce_tb;
+     #(CFG_PHASE);
+     forever begin
+       cfg_clk = 1'b1;
+-      #(CFG_PERIOD / 2.0);
++      #(cfg_half);
+       cfg_clk = 1'b0;
+-      #(CFG_PERIOD / 2.0);
++      #(cfg_half);
+     end
+   end
+ 
+@@ -824,7 +866,7 @@ module fce_tb;
+ 
+   always @(negedge cfg_clk) begin
+     req_low_samples = reg_req ? 0 : req_low_samples + 1;
+-    if (bench_live) begin
++    if (bench_live && func_mode()) begin
+       if (cfg_rst_n !== 1'b1) begin
+         if ((reg_ack !== 1'b0 || reg_err !== 1'b0 || reg_rdata !== 32'h0) && !cfg_reported) begin
+           fail($sformatf("cfg_rst_n is low but reg_ack %b reg_err %b reg_rdata %08h", reg_ack, reg_err, reg_rdata));
+@@ -863,6 +905,8 @@ module fce_tb;
+   initial begin : meas_driver
+     forever begin
+       @(negedge core_clk);
++      if (shift_ports)
++        continue;
+       if (meas_gap_left > 0) begin
+         meas_gap_left--;
+         meas_valid = 1'b0;
+@@ -970,6 +1014,8 @@ module fce_tb;
    logic [31:0] host_rdata = 32'h0;
    bit          host_err = 1'b0;
    real         host_sample_time = -1.0;
@@ -107,7 +199,7 @@ index 28afc7f..6cb76e9 100644
    int          last_transfer_cycles = 0;
    int          transfers = 0;
  
-@@ -983,6 +1002,7 @@ module fce_tb;
+@@ -983,6 +1029,7 @@ module fce_tb;
      int          cycles;
      int          total;
      int          hold;
@@ -115,7 +207,7 @@ index 28afc7f..6cb76e9 100644
      forever begin
        wait (host_go);
        host_go = 1'b0;
-@@ -1016,7 +1036,7 @@ module fce_tb;
+@@ -1016,7 +1063,7 @@ module fce_tb;
        end
        if (write && addr == R_SOLVER) begin
          pending_solver_valid = 1'b1;
@@ -124,7 +216,7 @@ index 28afc7f..6cb76e9 100644
        end
        #(DRIVE_SKEW);
        reg_write = write;
-@@ -1027,9 +1047,15 @@ module fce_tb;
+@@ -1027,9 +1074,15 @@ module fce_tb;
        // wait for reg_ack
        cycles = 0;
        total = 0;
@@ -140,7 +232,7 @@ index 28afc7f..6cb76e9 100644
          if (cfg_rst_n !== 1'b1 || cfg_edges <= 2) begin
            if (cfg_rst_n !== 1'b1)
              request_cfg_hit = 1'b1;
-@@ -1047,6 +1073,25 @@ module fce_tb;
+@@ -1047,6 +1100,25 @@ module fce_tb;
            stop_request = 1'b1;
          end
        end
@@ -166,7 +258,7 @@ index 28afc7f..6cb76e9 100644
        request_ack_time = $realtime - CFG_PERIOD / 2.0;
        err = reg_err;
        rdata = reg_rdata;
-@@ -1269,10 +1314,10 @@ module fce_tb;
+@@ -1269,10 +1341,10 @@ module fce_tb;
          if (write) begin
            if (maybe) begin
              model_solver_open = 1'b1;
@@ -179,7 +271,7 @@ index 28afc7f..6cb76e9 100644
              model_solver_open = 1'b0;
            end
          end
-@@ -1763,11 +1808,11 @@ module fce_tb;
+@@ -1763,11 +1835,11 @@ module fce_tb;
    endtask
  
    // RUNS
@@ -193,7 +285,7 @@ index 28afc7f..6cb76e9 100644
      stream_print = 1'b1;
      case_track_next = 0;
      @(negedge core_clk);
-@@ -1779,7 +1824,7 @@ module fce_tb;
+@@ -1779,7 +1851,7 @@ module fce_tb;
      end
      wait_done(4 * CONTROL_CYCLES);
      stream_print = 1'b0;
@@ -202,7 +294,7 @@ index 28afc7f..6cb76e9 100644
      check_quiet_registers();
  
      // right-hand side of the last frame
-@@ -2352,6 +2397,61 @@ module fce_tb;
+@@ -2352,6 +2424,61 @@ module fce_tb;
      end
    endtask
  
@@ -264,7 +356,7 @@ index 28afc7f..6cb76e9 100644
    task automatic run_cfg_reset();
      start_case("nominal", 1'b0);
  
-@@ -2395,6 +2495,7 @@ module fce_tb;
+@@ -2395,6 +2522,7 @@ module fce_tb;
      wait_done(2 * CONTROL_CYCLES);
      read_back(2, 0, 256);
      reg_peek(R_STATUS);
@@ -272,7 +364,7 @@ index 28afc7f..6cb76e9 100644
      $display("CHECK cfg_reset: %0d transfers, %0d bank words read back", transfers, words_checked);
  
      reg_wr(R_CTRL, 32'h1);
-@@ -2486,6 +2587,233 @@ module fce_tb;
+@@ -2486,6 +2614,371 @@ module fce_tb;
      check_quiet_registers();
    endtask
  
@@ -503,10 +595,148 @@ index 28afc7f..6cb76e9 100644
 +    run_leave_switch();
 +  endtask
 +
++  // SHIFT RUN
++  // Shift with every functional port busy, then out of shift as a tester leaves it
++  localparam real SHIFT_PERIOD = 40.0;
++  localparam int  SHIFT_CYCLES = 2400;
++  localparam int  SHIFT_WORDS  = 64;
++
++  int shift_answers = 0;
++
++  task automatic set_clock_periods(input real core, input real cfg);
++    core_period = core;
++    core_half = core / 2.0;
++    cfg_half = cfg / 2.0;
++    repeat (2) @(negedge core_clk);
++    repeat (2) @(negedge cfg_clk);
++  endtask
++
++  // One measurement frame, then nothing, with scan data at every edge
++  task automatic shift_measurements();
++    for (int c = 0; c < SHIFT_CYCLES; c++) begin
++      meas_valid = (shift_taken < SHIFT_WORDS);
++      meas_last = (shift_taken == SHIFT_WORDS - 1);
++      meas_data = 16'(random32(3));
++      scan_in = 8'(random32(3));
++      @(negedge core_clk);
++    end
++    meas_valid = 1'b0;
++    meas_last = 1'b0;
++  endtask
++
++  // Bank address and data writes through the four-phase handshake, one step per cfg_clk fall.
++  // The request still open at the end is held until its answer, as the handshake requires.
++  task automatic shift_requests();
++    int step;
++    step = 0;
++    for (int c = 0; c < SHIFT_CYCLES || (reg_req && c < SHIFT_CYCLES + 4 * ACK_RISE_LIMIT); c++) begin
++      @(negedge cfg_clk);
++      #(DRIVE_SKEW);
++      if (reg_req && reg_ack === 1'b1) begin
++        reg_req = 1'b0;
++        shift_answers++;
++      end
++      else if (!reg_req && reg_ack === 1'b0 && c < SHIFT_CYCLES) begin
++        reg_write = 1'b1;
++        case (step % 3)
++          0: begin
++            reg_addr = R_BANK_ADDR;
++            reg_wdata = {21'h0, 3'(random_below(3, banks)), 8'(random32(3))};
++          end
++          1: begin
++            reg_addr = R_WDATA_LO;
++            reg_wdata = random32(3);
++          end
++          default: begin
++            reg_addr = R_WDATA_HI;
++            reg_wdata = random32(3);
++          end
++        endcase
++        reg_req = 1'b1;
++        step++;
++      end
++    end
++    #(DRIVE_SKEW);
++    reg_req = 1'b0;
++  endtask
++
++  // Appended to the settings run, since sign-off allows twelve runs. The generator restarts
++  // from the seed, so the shift draws do not depend on the settings part.
++  task automatic run_shift();
++    int words_before;
++    int estimates_before;
++
++    random_state[3] = 64'h9E37_79B9_7F4A_7C15 * longint'(seed * 4 + 4);
++    clear_currents();
++    estimates_before = estimates_done;
++
++    // every bank loaded, one frame
++    load_case("nominal");
++    check_reference();
++    load_banks(1'b1, 1'b0);
++    reg_wr(R_SOLVER, 32'h0000_4048);
++    reg_wr(R_CTRL, 32'h1);
++    push_case_frame(0);
++    wait_done(4 * CONTROL_CYCLES);
++    expect_estimates(estimates_before + 1, "shift, before shift");
++
++    // into shift
++    shift_ports = 1'b1;
++    set_clock_periods(SHIFT_PERIOD, SHIFT_PERIOD);
++    #(100.0);
++    scan_mode = 1'b1;
++    #(50.0);
++    @(negedge core_clk);
++    scan_en = 1'b1;
++    fork
++      shift_measurements();
++      shift_requests();
++    join
++    $display("CHECK shift: %0d edges with scan_en high, %0d words taken from edge %0d on, %0d writes answered",
++             shift_edges, shift_taken, shift_first_take, shift_answers);
++    if (shift_edges < SHIFT_CYCLES)
++      fail($sformatf("bench: %0d edges of shift, not %0d", shift_edges, SHIFT_CYCLES));
++
++    // Nothing is promised for the SRAMs once scan_en falls, so the port finishes its last request
++    // and the ports idle for a few cycles first. The resets fall before the next core_clk edge.
++    for (int c = 0; c < 4 * ACK_FALL_LIMIT && reg_ack !== 1'b0; c++)
++      @(negedge cfg_clk);
++    wait_cycles(4);
++    scan_en = 1'b0;
++    #(5.0);
++    core_rst_n = 1'b0;
++    cfg_rst_n = 1'b0;
++    #(2 * SHIFT_PERIOD);
++    scan_mode = 1'b0;
++    shift_ports = 1'b0;
++    set_clock_periods(core_period_func, CFG_PERIOD);
++    #(RESET_LENGTH);
++    away_from_core_edge();
++    core_rst_n = 1'b1;
++    core_release_time = $realtime;
++    cfg_rst_n = 1'b1;
++    wait_core_live();
++    wait_cfg_live();
++    check_quiet_registers();
++
++    // every bank word as loaded, then a frame from reset
++    words_before = words_checked;
++    read_back_all(1'b1);
++    $display("CHECK shift: %0d bank words read back after shift", words_checked - words_before);
++    if (words_checked - words_before != 7 * 256)
++      fail($sformatf("bench: %0d of %0d bank words were compared after shift", words_checked - words_before, 7 * 256));
++    reg_wr(R_SOLVER, 32'h0000_4048);
++    reg_wr(R_CTRL, 32'h1);
++    push_case_frame(1);
++    wait_done(4 * CONTROL_CYCLES);
++    expect_estimates(estimates_before + 2, "shift, after shift");
++    check_quiet_registers();
++  endtask
++
    // WATCHDOG
    initial begin : stopper
      wait (stop_request);
-@@ -2500,7 +2828,8 @@ module fce_tb;
+@@ -2500,7 +2993,8 @@ module fce_tb;
    end
  
    // MAIN
@@ -516,10 +746,12 @@ index 28afc7f..6cb76e9 100644
  
    initial begin : main
      if (!$value$plusargs("test=%s", test_name))
-@@ -2529,6 +2858,13 @@ module fce_tb;
+@@ -2528,7 +3022,14 @@ module fce_tb;
+       "core_reset":   watchdog_ns = 2.5e6;
        "cfg_reset":    watchdog_ns = 2.0e6;
        "both_resets":  watchdog_ns = 1.5e6;
-       "settings":     watchdog_ns = 1.5e6;
+-      "settings":     watchdog_ns = 1.5e6;
++      "settings":     watchdog_ns = 3.0e6;
 +      "leave":          watchdog_ns = 6.0e6;
 +      "leave_k":        watchdog_ns = 2.5e6;
 +      "leave_hold":     watchdog_ns = 1.5e6;
@@ -530,7 +762,7 @@ index 28afc7f..6cb76e9 100644
        default: ;
      endcase
  
-@@ -2566,7 +2902,7 @@ module fce_tb;
+@@ -2566,7 +3067,7 @@ module fce_tb;
      reg_peek(R_BANK_ADDR);
  
      case (test_name)
@@ -539,10 +771,15 @@ index 28afc7f..6cb76e9 100644
        "extremes":     run_extremes();
        "reload":       run_reload();
        "backpressure": run_backpressure();
-@@ -2575,6 +2911,13 @@ module fce_tb;
+@@ -2574,7 +3075,17 @@ module fce_tb;
+       "core_reset":   run_core_reset();
        "cfg_reset":    run_cfg_reset();
        "both_resets":  run_both_resets();
-       "settings":     run_settings();
+-      "settings":     run_settings();
++      "settings": begin
++        run_settings();
++        run_shift();
++      end
 +      "leave":          run_leave();
 +      "leave_k":        run_leave_k();
 +      "leave_hold":     run_leave_hold();
