@@ -1,5 +1,5 @@
 diff --git a/rtl/fce.sv b/rtl/fce.sv
-index 335bad8..a61e3a9 100644
+index 335bad8..c0bb53c 100644
 --- a/rtl/fce.sv
 +++ b/rtl/fce.sv
 @@ -344,6 +344,7 @@ module fce #(
@@ -10,20 +10,21 @@ index 335bad8..a61e3a9 100644
      .solve_start       (solve_start),
      .solve_done        (solve_done),
      .normal_read       (normal_read),
-@@ -412,4 +413,18 @@ module fce #(
+@@ -412,4 +413,19 @@ module fce #(
      .est_data      (est_data)
    );
  
 +  // FRAME SETTINGS CHECK
 +  // The second revision's func constraints give the frame-start copy two cycles to the lanes, which
-+  // holds because the copy never changes at the edge before a current write or a bypass. That
-+  // exception is in func only: in shift the flops take scan data, so the check is off while scan_mode
-+  // or scan_en is high and at the first edge after, whose past value was shifted in. A core reset
-+  // clears the copy and the currents together, so the cycle after one is not checked.
++  // holds because the copy never changes at the edge before a current write or a bypass. A core reset
++  // clears the copy and the currents together, so the cycle after one is not checked. The exception
++  // is in func alone, and in shift the copy loads at every edge, so the check is off while scan_mode
++  // or scan_en is high and at the first edge after. Every term stays inside the assertion, which
++  // synthesis drops.
 +  always_ff @(posedge core_clk) begin
-+    if (rst_n && ctl_rst_n && !scan_mode && !scan_en && !$past(scan_mode) && !$past(scan_en)
-+        && (write_lane != '0 || bypass != '0)) begin
-+      assert (!$past(rst_n) || frame_solver_ctrl == $past(frame_solver_ctrl))
++    if (rst_n && ctl_rst_n && (write_lane != '0 || bypass != '0)) begin
++      assert (scan_mode || scan_en || $past(scan_mode) || $past(scan_en) || !$past(rst_n)
++              || frame_solver_ctrl == $past(frame_solver_ctrl))
 +        else $error("frame_solver_ctrl changed at the edge before a current write or bypass");
 +    end
 +  end
