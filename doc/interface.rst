@@ -384,3 +384,4 @@ Test mode
 With ``scan_mode`` high, ``core_rst_n`` and ``cfg_rst_n`` drive their domains' resets directly, bypassing the synchronizers.
 With ``scan_en`` high the flops shift from ``scan_in`` to ``scan_out`` on eight chains (chains 0 to 6 on ``core_clk``, chain 7 on ``cfg_clk``), and every SRAM enable is held low.
 The tester holds both resets high through shift.
+Each bank's enable and write registers keep their scanned-in bits until the first rising ``core_clk`` edge after ``scan_en`` falls, and the SRAM acts on those bits at that edge, even with ``core_rst_n`` low. The SRAM contents are therefore kept across a scan test only where the last bits shifted into those registers are 0.

@@ -1,5 +1,5 @@
 diff --git a/tb/fce_tb.sv b/tb/fce_tb.sv
-index 28afc7f..804968d 100644
+index 28afc7f..395c69b 100644
 --- a/tb/fce_tb.sv
 +++ b/tb/fce_tb.sv
 @@ -17,6 +17,8 @@ module fce_tb;
@@ -364,7 +364,7 @@ index 28afc7f..804968d 100644
      $display("CHECK cfg_reset: %0d transfers, %0d bank words read back", transfers, words_checked);
  
      reg_wr(R_CTRL, 32'h1);
-@@ -2486,6 +2614,371 @@ module fce_tb;
+@@ -2486,6 +2614,379 @@ module fce_tb;
      check_quiet_registers();
    endtask
  
@@ -600,6 +600,7 @@ index 28afc7f..804968d 100644
 +  localparam real SHIFT_PERIOD = 40.0;
 +  localparam int  SHIFT_CYCLES = 2400;
 +  localparam int  SHIFT_WORDS  = 64;
++  localparam int  SHIFT_FLUSH  = 1000;     // over the longest chain, 878 flops
 +
 +  int shift_answers = 0;
 +
@@ -697,6 +698,13 @@ index 28afc7f..804968d 100644
 +    if (shift_edges < SHIFT_CYCLES)
 +      fail($sformatf("bench: %0d edges of shift, not %0d", shift_edges, SHIFT_CYCLES));
 +
++    // ZERO FLUSH
++    // A bank's enable register keeps its scanned-in bit until the first core_clk edge after scan_en
++    // falls, and its macro acts on that bit at that edge. Zeros are shifted through every chain
++    // first, as a test program must do to keep the SRAM contents.
++    scan_in = 8'h0;
++    wait_cycles(SHIFT_FLUSH);
++
 +    // Nothing is promised for the SRAMs once scan_en falls, so the port finishes its last request
 +    // and the ports idle for a few cycles first. The resets fall before the next core_clk edge.
 +    for (int c = 0; c < 4 * ACK_FALL_LIMIT && reg_ack !== 1'b0; c++)
@@ -736,7 +744,7 @@ index 28afc7f..804968d 100644
    // WATCHDOG
    initial begin : stopper
      wait (stop_request);
-@@ -2500,7 +2993,8 @@ module fce_tb;
+@@ -2500,7 +3001,8 @@ module fce_tb;
    end
  
    // MAIN
@@ -746,7 +754,7 @@ index 28afc7f..804968d 100644
  
    initial begin : main
      if (!$value$plusargs("test=%s", test_name))
-@@ -2528,7 +3022,14 @@ module fce_tb;
+@@ -2528,7 +3030,14 @@ module fce_tb;
        "core_reset":   watchdog_ns = 2.5e6;
        "cfg_reset":    watchdog_ns = 2.0e6;
        "both_resets":  watchdog_ns = 1.5e6;
@@ -762,7 +770,7 @@ index 28afc7f..804968d 100644
        default: ;
      endcase
  
-@@ -2566,7 +3067,7 @@ module fce_tb;
+@@ -2566,7 +3075,7 @@ module fce_tb;
      reg_peek(R_BANK_ADDR);
  
      case (test_name)
@@ -771,7 +779,7 @@ index 28afc7f..804968d 100644
        "extremes":     run_extremes();
        "reload":       run_reload();
        "backpressure": run_backpressure();
-@@ -2574,7 +3075,17 @@ module fce_tb;
+@@ -2574,7 +3083,17 @@ module fce_tb;
        "core_reset":   run_core_reset();
        "cfg_reset":    run_cfg_reset();
        "both_resets":  run_both_resets();
