@@ -279,5 +279,25 @@ Area is standard-cell area without fill, and overflow is the total of a scratch 
      - not run
      - as R021 and R025
      - ``r026_four_levels_partial.rst``
+   * - R027
+     - f7bd406, clean clone, ``make signoff RECORD=--release``, stopped in the second revision's ECO stage
+     - ``fce`` SIGNOFF PASS (release bars) with R021's md5 at every stage and every own check passing; ``fce_150`` to the GDS; ``fce_eco`` ECO stage to its database
+     - as R021
+     - 0.000
+     - as R021
+     - 0
+     - router 0, KLayout DRC pass without the extra rules (release), strict antenna deck 0 markers
+     - as R021
+     - ``r027_four_levels_cut.rst``
+   * - R028
+     - c059090 (``fce_eco``), the assertion confined to ``func`` and the shift part of the ``settings`` run
+     - ``fce_eco`` ECO stage with R027's md5, views, whole sign-off SIGNOFF PASS, every own check passes
+     - +0.524
+     - 0.000
+     - +0.046
+     - 0
+     - router 0, KLayout DRC pass with the extra rules, strict antenna deck 0 markers
+     - 903,076 without macros
+     - ``r028_eco_shift.rst``
 
 The stream of the workload run is recorded in ``streams/``, with the second revision's workload at ``LEAVE_K`` = 10 beside it.
