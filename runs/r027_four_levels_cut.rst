@@ -56,4 +56,4 @@ Not run
 -------
 
 The second revision's views, sign-off and own checks, the whole third revision, and the grade's sign-off and own checks.
-Release 1.3's release run is still to be made, and from a commit after af3279d, since the second revision's patches changed there (R028).
+Release 1.3's release run is still to be made, and from a commit after 9502538, since the second revision's patches changed there (R028).

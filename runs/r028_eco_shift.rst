@@ -35,7 +35,7 @@ The bench was run with each of three versions of the RTL patch, ``settings`` at 
      - PASS
      - PASS
      - 91,668 cells, another mapping
-   * - second mend: the mode terms inside the asserted expression (commit af3279d)
+   * - second mend: the mode terms inside the asserted expression (commit 9502538)
      - PASS
      - PASS
      - 91,437 cells, md5 385288a5e45ca3108ba80bce009fa5a4
